@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a fault
+that such a case showed, with the change made and the test or run that covers
+it. A later review of the plan added the rows R2-1 to R2-3. The last column
+names testbench runs by their plusargs and flow runs by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The sorter holds ready low when ``rst_n`` falls. Registers gated by
+       ``advance`` alone get no clock edge in reset, so valid flags, claims,
+       window, table and counters keep stale values. A counter read while
+       ``advance`` is 0 returns stale data.
+     - serious
+     - Every clock gate also opens on its domain's synchronized reset. Read
+       strobes open the read-data and snapshot registers.
+     - ``test=core_reset`` (reset with ready low in mid-traffic),
+       ``test=apb`` (counter read with ready low), four-state reset
+       simulation (next piece of work)
+   * - DR-2
+     - With two queue slots, 8-beat lists back to back and events of 12 and
+       4 beats alternating stall two cycles in every four events.
+     - serious
+     - Three queue slots. The interface specification derives the exact
+       no-stall condition.
+     - ``test=workload`` (FIGURE showers_per_cycle), ``test=mixed``
+   * - DR-3
+     - A register added between S5 and the comparators makes the last beat of
+       an event compare against the next event's list.
+     - serious
+     - The copy happens on the advance that loads an event's first beat into
+       the register that drives the comparators. At most two spare stages go
+       ahead of the compare.
+     - ``test=mixed`` (back-to-back one-beat events with different lists)
+   * - DR-4
+     - A core reset in mid-event clears the queue while the sources keep
+       running, so every later event pairs with the wrong list.
+     - serious
+     - Pairing restarts at the first beat of each stream after a core reset.
+       The sources must restart with it. The outcome without a restart is
+       stated in the interface specification.
+     - ``test=core_reset``
+   * - DR-5
+     - A core reset lands while the acknowledge of an APB read crosses. The
+       read ends with zeroed data or with ``pslverr``, depending on phase.
+     - minor
+     - The core's read-data register has no reset. Such a read ends with the
+       right data or with ``pslverr``.
+     - ``test=reset_apb_cycle``
+   * - DR-6
+     - ``m_tag_keep`` and ``m_tag_last`` come from unreset flops and are
+       unknown after reset.
+     - minor
+     - The output keep and last bits are reset.
+     - ``test=core_reset``, four-state reset simulation (next piece of work)
+   * - DR-7
+     - With LANES entries per vertex beat, vertices 24 to 31 of a full list
+       would be dropped.
+     - minor
+     - LANES counts shower records. A vertex beat always carries four
+       entries.
+     - ``test=lists`` (full 32-entry lists)
+   * - DR-8
+     - ``m_tag_valid`` rises in cycle 9, not 8, after the handshake.
+     - minor
+     - The latency is 9 cycles in that count.
+     - ``test=workload`` (FIGURE latency_cycles)
+   * - DR-9
+     - ICGx1 driving 16 to 64 flops gives clock slew and gate-delay spread
+       beyond the ASAP7 limits. An IHP gate over eight loads breaks the
+       fan-out limit on clock nets.
+     - serious
+     - ASAP7 uses ICGx4 driving at most 32 flops. On IHP the tree builder
+       buffers below each gate.
+     - signoff's clocks check and the skew and insertion script, after the
+       clock tree (next piece of work)
+   * - DR-10
+     - With the queue below the active list, 1,568 to 3,136 copy nets cross
+       into the centre, beyond the vertical tracks.
+     - serious
+     - The centre is arranged by vertex row, so only the four-entry fill bus
+       runs its height.
+     - Global-route overflow and congestion map at the first placement of
+       both kits (runs record)
+   * - DR-11
+     - At 58%, the first outline holds less cell area than the cells need.
+     - serious
+     - The outline is sized from the measured scan-netlist area with each
+       kit's growth.
+     - Utilization at placement of both kits (runs record)
+   * - R2-1
+     - After a core reset the window and table are zero. Three lists fill the
+       queue before software can restore them, and keep zero-width bounds.
+       Their showers are reported untagged with no error.
+     - serious
+     - CTRL.ENABLE, cleared by a core reset, holds both ``tready`` low until
+       software has written the configuration.
+     - ``test=core_reset``, ``test=apb``
+   * - R2-2
+     - A core reset opens the clock gate of the unreset read-data register,
+       which then loads zero while the acknowledge of a read crosses. The read
+       ends with wrong data and ``pslverr`` low.
+     - serious
+     - The read-data register's gate opens only on its read strobe, with no
+       reset term.
+     - ``test=reset_apb_cycle``
+   * - R2-3
+     - A core reset in mid-event drops the rest of the open event. The sorter
+       never sees its ``m_tag_last`` and joins it to the next event.
+     - serious
+     - The restart rule covers the sorter too: it discards its open event at
+       a core reset. The first output beat after a core reset opens an event.
+     - ``test=core_reset``

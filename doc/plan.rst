@@ -1,0 +1,296 @@
+Vertex tagger plan
+==================
+
+The vertex tagger extrapolates each calorimeter shower's axis back to the beam
+line in z and in time, and tags the shower with the first compatible vertex of
+its event. One SystemVerilog design, ``vtx_tagger``, is hardened twice as a
+flat, logic-only macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kit
+     - Core clock
+     - Instances in the product
+   * - ``vtx_tagger_asap7``
+     - ASAP7
+     - 1.0835 GHz (922.93 ps), 11 times the 98.5 MHz bunch clock
+     - Six, one per time-multiplexed event slot
+   * - ``vtx_tagger_ihp``
+     - IHP SG13G2
+     - 197.0 MHz (5.0761 ns), twice the bunch clock
+     - Two
+
+What you see at the ports and registers is specified in the interface
+specification (Vertex tagger interface). This plan gives the structure behind
+it: the pipeline, the lists, flow control, configuration, resets, test,
+floorplan, clocking and the budgets that follow from the targets.
+
+Pipeline
+--------
+
+The shower stream carries three records a beat, so the design has three lanes
+(``LANES = 3``). Each lane extrapolates one record and compares it with all 32
+vertices of the active list in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - Input register of the accepted beat, event-start flag
+   * - S1
+     - \|s\| and table index, partial products of r*s
+   * - S2
+     - Path-length table read, r*s complete
+   * - S3
+     - z0 rounded and saturated, partial products of r*g
+   * - S4
+     - r*g complete
+   * - S5
+     - t0 rounded and saturated, z0 and t0 registered to drive the match
+       array
+   * - S6
+     - 32 x 3 bound comparisons, match vectors registered
+   * - S7
+     - Lowest index, count, no-vertex flag, untagged accumulation
+   * - S8
+     - Output register
+
+A beat accepted in cycle 0 is in S0 during cycle 1 and in S8 during cycle 9,
+which is the latency of 9 cycles of the interface specification. Three of the
+twelve allowed cycles are left. At most two more stages may go ahead of the
+compare, because each delays the list copy and so the release of a queue slot
+by one cycle.
+
+Every register that carries data or state of the streams moves only when
+``advance`` is high. ``advance`` is the port register of ``m_tag_ready``. It
+drives the enables of the clock gates of the stream registers, so it reaches a
+few hundred gate enables rather than every flop, and it has a full cycle to get
+there. There is no skid buffer.
+
+The multipliers are split by hand. r*s (12 x 16 bits) is formed as two 12 x 8
+partial products in S1 and summed in S2. r*g (12 x 12 bits) is split alike
+across S3 and S4. The rounding is one add of the half and a truncation, and
+the saturation compares the upper bits.
+
+Lists
+-----
+
+Every vertex of a list is held in flops as four saturated 12-bit bounds and a
+valid bit (49 bits). The tagger holds the active list that the comparators
+read and a queue of three lists that fill from the vertex stream, 4 x 32 x 49 =
+6,272 flops in all.
+
+The centre of the block is arranged by vertex row. Row v holds the active entry
+of vertex v, its three queue entries, the copy multiplexer and the comparators
+of vertex v for all three lanes. The copy from a queue slot to the active list
+therefore stays inside each row. Only the fill bus (four entries of bounds) and
+the lanes' z0 and t0 run across the rows.
+
+The vertex beat is registered at the port together with the window's
+half-widths of that cycle, and its bounds are computed and written into its
+slot in the next cycle. The first beat of a list clears the valid bits of the
+other rows of its slot, so the slots of beats that the list does not send stay
+invalid.
+
+A slot is held from the acceptance of its list's first beat until the copy. The
+copy happens on the advance that loads the event's first beat into S5, the
+register that drives the comparators. The last beat of one event and the first
+beat of the next are therefore each compared against their own list. The
+throughput guarantee, with its derivation from the queue depth and the copy
+stage, is in the interface specification (Events and lists, Throughput
+guarantee). One slot would stall back-to-back 8-beat lists at every event, and
+two slots stall when event lengths vary. Three slots keep both streams running
+under the stated condition.
+
+Flow control
+------------
+
+Each ``tready`` output is the AND of ``advance`` and one flop, so it meets its
+35% output budget. The flop is computed every cycle from the next state of the
+list queue, which uses the current cycle's ``tvalid`` and ``tlast`` through a
+few gates. This lets a list that completes in cycle c be claimed in cycle c+2
+and a slot that frees at the end of cycle E+5 take a new list in cycle E+6.
+
+Configuration
+-------------
+
+The window register, the 32-entry path-length table, CTRL and the counters are
+in the core clock domain. The APB bridge runs on ``pclk`` and passes each access
+to the core by a four-phase request and acknowledge handshake. Each direction
+crosses through a two-flop synchronizer. Address, write data and read data are
+held in registers that do not change while the request or acknowledge they
+belong to is up, so they cross as qualified data. The bridge also synchronizes
+the core's reset indication, so that it can end an access to a core in reset
+with ``pslverr``.
+
+The core's read-data register has no reset, and its clock gate opens only on a
+read strobe. A core reset therefore never changes it, and a read that meets a
+core reset ends with the right data or with ``pslverr``.
+
+Resets and test
+---------------
+
+Each reset is synchronized by two flops in its own domain, and every register
+that has a reset uses it synchronously. Pipeline data registers have no reset.
+The output's valid, keep and last bits do, so no control output is unknown
+after reset.
+
+Every clock gate opens on its enable, on its domain's synchronized reset and on
+``scan_en``. The synchronous reset then reaches every gated register even when
+``m_tag_ready`` is low, and scan shift reaches every flop.
+
+Full scan uses eight chains of equal length, stitched by location after global
+placement. A lockup latch joins a chain where it passes from the ``clk`` domain
+to the ``pclk`` domain, and no chain ends on a synchronizer's first stage. The
+scan ports are declared in the RTL, with ``scan_out`` tied low there, so the
+RTL, the netlist and the LEF have the same ports.
+
+Clocking
+--------
+
+``clk`` enters at the northeast corner. Most registers sit toward the west
+(lanes) and the centre (vertex rows), so the clock tree starts with a trunk on
+upper layers from the corner toward the centre of the register mass, with a
+set wire RC and buffer, and the gated branches balanced below it. On ASAP7 a
+clock gate drives at most 32 flops, which keeps the clock-pin slew under 60 ps
+at the typical corner. On IHP the fan-out limit of 8 also holds on clock nets,
+so the tree builder buffers below each gate. The gates' delay counts in the
+insertion delay.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Pins on its edge
+   * - West band
+     - Shower input registers, lanes, path-length table
+     - Shower input
+   * - Centre
+     - 32 vertex rows
+     -
+   * - South band
+     - Vertex input and bound adders, APB bridge, registers and counters
+     - Vertex input, APB
+   * - East band
+     - Encoders, output register, untagged count, ``advance``
+     - Tag output and ``m_tag_ready``
+   * - North edge
+     -
+     - ``clk`` at the northeast corner, ``rst_n``, scan
+
+Pins are placed by script in record and bit order. Signals route on M1 to M6
+(ASAP7) or Metal1 to Metal5 (IHP). The power grid uses M6 and M7 straps with
+pins on M7 (ASAP7), or TopMetal1 straps with pins (IHP). M8 and M9, and
+TopMetal2, are left to the chip.
+
+The outline is a rectangle 1.2 tall to 1 wide at 58% utilization. It is fixed
+at RTL freeze from the measured standard-cell area of the scan netlist and
+each kit's growth through the clock tree and repair.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP
+   * - Core period
+     - 922.93 ps
+     - 5.0761 ns
+   * - Setup and hold uncertainty
+     - 28 ps, 8 ps
+     - 150 ps, 50 ps
+   * - Derate, early and late, cells and nets
+     - 5%
+     - 5%
+   * - Shower inputs (50%)
+     - 461.5 ps
+     - 2.538 ns
+   * - Vertex inputs (45%)
+     - 415.3 ps
+     - 2.284 ns
+   * - Tag outputs (40%)
+     - 369.2 ps
+     - 2.030 ns
+   * - ``m_tag_ready`` in, ``tready`` out (35%)
+     - 323.0 ps
+     - 1.777 ns
+   * - APB ports (40% of 20 ns)
+     - 8.0 ns
+     - 8.0 ns
+   * - Scan shift period
+     - 10 ns
+     - 40 ns
+   * - Scan inputs (50%), scan outputs (40%)
+     - 5.0 ns, 4.0 ns
+     - 20 ns, 16 ns
+   * - Clock skew, insertion delay from the corner pin
+     - 80 ps, 350 ps
+     - 0.6 ns, 2.7 ns
+   * - Static IR drop per rail
+     - 2%
+     - 3%
+   * - Port driver and load
+     - BUFx4_ASAP7_75t_R, 8 fF
+     - sg13g2_buf_4, 30 fF
+   * - SLVT share
+     - at most 32% of cells
+     - none
+
+Port budgets count from the mean clock arrival at the registers. The driver
+and load stand for a neighbouring block's buffer, about four gate inputs and 30
+um (ASAP7) or 100 um (IHP) of wire.
+
+A shower input leaves 922.93 - 461.5 - 28 = 433 ps for the path to its port
+register on ASAP7, less the setup time and the 5% derate. A ``tready`` output
+leaves 922.93 - 323.0 - 28 = 572 ps for clock-to-output and one AND gate. The
+tightest internal paths are the match array (a 12-bit compare fanned out to 32
+rows) and the fan-out of ``advance`` to the gate enables, each within one
+cycle.
+
+Size
+----
+
+LANES equals the records per beat, so requirements 1, 5 and 7 fix it at 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - ASAP7 cells (estimate)
+   * - Active list and shadow queue (4 x 32 x 49)
+     - 6,272
+     - 9,400
+   * - Match array (3 x 32 x 4 comparators of 12 bits)
+     - 100
+     - 15,000
+   * - Lanes (two multipliers, table read, rounding)
+     - 1,200
+     - 9,000
+   * - Path-length table, window, counters, bridge
+     - 700
+     - 3,500
+   * - Input, encoders, output, control
+     - 900
+     - 5,000
+   * - Clock gates, hold and repair buffers
+     -
+     - 7,000
+   * - Total
+     - 9,200
+     - 49,000
+
+The requirements estimate 46,000 cells on ASAP7 and 30,000 on IHP. The counts
+measured at the first synthesis of both kits are recorded in the runs record
+(First synthesis).
