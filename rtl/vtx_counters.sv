@@ -91,8 +91,7 @@ module vtx_counters (
       3'd2:    read_data = held[2];
       3'd3:    read_data = held[3];
       3'd4:    read_data = held[4];
-      3'd5:    read_data = held[5];
-      default: read_data = 32'd0;
+      default: read_data = held[5];
     endcase
   end
 
