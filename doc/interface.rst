@@ -403,9 +403,16 @@ when:
 - the core is in reset, as the bridge sees it through its synchronizer.
 
 A core reset that starts while a transfer waits for the core ends it with
-``pslverr`` high, or with the right data and ``pslverr`` low when the core's
-acknowledge was already on its way. A write that ends with ``pslverr`` after it
-reached the core may have taken effect before the reset cleared it.
+``pslverr`` high, or with ``pslverr`` low when the core's acknowledge was
+already on its way. Such a read returns the right data, because the core's
+read-data register holds through a core reset. Such a write took effect before
+the reset, which then clears the register again. A write that ends with
+``pslverr`` may also have taken effect before the reset cleared it. For 4
+``clk`` cycles after a core reset ends the core ignores requests, so a transfer
+that the reset aborted is never carried out afterwards.
+
+``prdata`` changes only when a read ends without ``pslverr``. After a write, an
+error or an APB reset (which clears it to 0) it keeps its value.
 
 Register map
 ~~~~~~~~~~~~
@@ -430,9 +437,9 @@ Register map
      - [7:0] HZ, z half-width in mm; [15:8] HT, t half-width in 10 ps
    * - 0x008
      - COUNT_CLEAR
-     - RW
-     - 0
-     - Any write clears all six counters. Reads return 0.
+     - W, reads 0
+     - 
+     - Any write clears all six counters
    * - 0x010
      - EVENTS
      - RO
@@ -474,9 +481,10 @@ Unused bits read as zero and ignore writes.
 Counters
 ~~~~~~~~
 
-The counters are 32 bits wide and wrap. Read EVENTS first: that read copies
-all six counters into the snapshot in one core cycle and returns the EVENTS
-value of the snapshot. Reads of the other five counters return the snapshot.
+The counters are 32 bits wide and wrap. Read EVENTS first: that read returns
+the EVENTS counter and, in the same core cycle, copies the other five counters
+into the snapshot. Reads of the other five counters return the snapshot, so
+all six values come from one cycle.
 The counters advance as follows.
 
 .. list-table::
