@@ -2,6 +2,7 @@
   "top": "vtx_tagger",
   "files": [
     "rtl/vtx_clock_gate.sv",
+    "rtl/vtx_gated_register.sv",
     "rtl/vtx_sync2.sv",
     "rtl/vtx_reset_sync.sv",
     "rtl/vtx_apb_bridge.sv",
