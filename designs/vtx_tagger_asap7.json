@@ -48,13 +48,14 @@
   "bench": {
     "top": "vtx_tagger_tb",
     "files": [
+      "tb/vtx_tagger_tb_model.sv",
       "tb/vtx_tagger_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
