@@ -21,3 +21,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# longest crossing bound of either mode, one pclk period
+[timing]
+max_delay_ns = 20.0
+
+# raw resets, each into its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "Both resets are asynchronous at the port, and each is sampled by its own vtx_reset_sync."
+
+# the tester holds both resets inactive while the chains shift
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "The tester holds both resets inactive through shift, when every flop takes its scan input."
+
+# four-phase handshake levels and the core reset seen by the bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req$*", "u_config.ack$*", "u_core_reset_sync.stage2$*"]
+reason = "Request and acknowledge are levels that stay until the other side answers. The synchronized core reset is a level that lasts at least three pclk cycles."
+
+# access and read data held stable while they cross
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_addr*", "u_apb_bridge.req_write$*", "u_apb_bridge.req_wdata*", "u_config.rdata*"]
+reason = "The bridge loads the access with the rising request, and the core loads read data with the rising acknowledge. Each stays unchanged until the other side has used it."
+
+# byte lanes and register bits that no register has
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "The slave ignores the byte lanes of paddr, and no register has bits above 15."
