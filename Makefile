@@ -1,0 +1,122 @@
+# Vertex tagger implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+KITS      := asap7 ihp
+
+# Threads and processors of each kit's runs, so both kits fit side by side
+NUM_CORES  ?= 4
+CPUS_asap7 ?= 0-3
+CPUS_ihp   ?= 4-7
+
+PLATFORM_asap7 := asap7
+PLATFORM_ihp   := ihp-sg13g2
+
+# ASAP7's platform file sets DONT_USE_CELLS outright, so the list goes on the
+# command line. DFFHQx4 is barred because it has no scan twin, which leaves
+# Yosys with DFFHQN.
+DONT_USE_asap7 := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Functional constraints of each kit
+SDC_asap7 ?= constraints/func/vtx_tagger_asap7.sdc
+SDC_ihp   ?= constraints/func/vtx_tagger_ihp.sdc
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+work    = $(CURDIR)/build/vtx_tagger_$1
+results = $(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/base
+stamps  = $(call work,$1)/stamps
+rtl     = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/vtx_tagger_$1.json)
+
+orfs = cd $(call work,$1) && taskset -c $(CPUS_$1) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
+  WORK_HOME=$(call work,$1) NUM_CORES=$(NUM_CORES) \
+  $(if $(DONT_USE_$1),DONT_USE_CELLS='$(DONT_USE_$1)') $(ORFS_ARGS)
+
+# Write a file only when its content changes, so that make reruns a stage
+# when its inputs' content changes and not when only their dates do
+define update_if_changed
+	@mkdir -p $(dir $@)
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+define kit_rules
+
+# Content of each stage's inputs
+$(call stamps,$1)/yosys.sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum designs/vtx_tagger_$1.json $(call rtl,$1) flow/$1/config.mk > $$@.new
+	@echo "$(DONT_USE_$1)" >> $$@.new
+	$$(update_if_changed)
+
+$(call stamps,$1)/constraints.sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(SDC_$1) $(wildcard constraints/*.sdc constraints/func/*.sdc) > $$@.new
+	$$(update_if_changed)
+
+$(call stamps,$1)/floorplan.sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/$1/config.mk flow/scripts/scan_swap.tcl flow/scripts/pins.tcl $(wildcard flow/$1/*.tcl) > $$@.new
+	$$(update_if_changed)
+
+$(call stamps,$1)/place.sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/$1/config.mk flow/scripts/scan_query.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/$1/scan_cells.tcl > $$@.new
+	$$(update_if_changed)
+
+# Point the flow at the repository's constraints
+$(call work,$1)/constraints_func.sdc: FORCE
+	@mkdir -p $$(@D)
+	@echo "source $(abspath $(SDC_$1))" > $$@.new
+	$$(update_if_changed)
+
+# Stages, each from the database of the one before
+$(call results,$1)/1_2_yosys.v: $(call stamps,$1)/yosys.sum
+	@echo "== $1: synthesis"
+	$(call orfs,$1) do-yosys-canonicalize do-yosys
+
+$(call results,$1)/1_synth.odb: $(call results,$1)/1_2_yosys.v $(call stamps,$1)/constraints.sum $(call work,$1)/constraints_func.sdc
+	cp $(call work,$1)/constraints_func.sdc $(call results,$1)/1_2_yosys.sdc
+	$(call orfs,$1) do-1_synth
+
+$(call results,$1)/2_floorplan.odb: $(call results,$1)/1_synth.odb $(call stamps,$1)/floorplan.sum
+	@echo "== $1: floorplan"
+	$(call orfs,$1) do-floorplan
+
+$(call results,$1)/3_place.odb: $(call results,$1)/2_floorplan.odb $(call stamps,$1)/place.sum
+	@echo "== $1: placement"
+	$(call orfs,$1) do-place
+
+.PHONY: synth-$1 floorplan-$1 place-$1 groute-$1 image-$1 check-$1
+synth-$1: $(call results,$1)/1_synth.odb
+floorplan-$1: $(call results,$1)/2_floorplan.odb
+place-$1: $(call results,$1)/3_place.odb
+
+# Global route of the placed database, for overflow and congestion only
+groute-$1: $(call results,$1)/3_place.odb
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=3_9_congestion
+
+# Picture of the placed layout
+image-$1: $(call results,$1)/3_place.odb
+	@mkdir -p runs/images
+	$(call orfs,$1) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_9_image \
+	  LAYOUT_IMAGE=$(CURDIR)/runs/images/vtx_tagger_$1_place.png
+
+# Floorplan and scan targets on the placed database
+check-$1: $(call results,$1)/3_place.odb
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/checks/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check \
+	  LIMITS_TOML=$(CURDIR)/signoff/vtx_tagger_$1.limits.toml
+endef
+
+$(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
+
+.PHONY: synth-all place-all check-placed
+synth-all:
+	$(MAKE) -j2 synth-asap7 synth-ihp
+
+place-all:
+	$(MAKE) -j2 place-asap7 place-ihp
+
+check-placed: check-asap7 check-ihp

@@ -1,0 +1,57 @@
+# Vertex tagger on IHP SG13G2
+
+export DESIGN_NAME     = vtx_tagger
+export DESIGN_NICKNAME = vtx_tagger
+export PLATFORM        = ihp-sg13g2
+
+export PROJECT_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export DESIGN_JSON     = $(PROJECT_DIR)/designs/vtx_tagger_ihp.json
+export FLOW_COMMON_DIR = $(PROJECT_DIR)/flow/scripts
+export FLOW_KIT_DIR    = $(PROJECT_DIR)/flow/ihp
+
+# Synthesis
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_DEFINES    = -D VTX_KIT_IHP=1
+
+# ORFS copies the SDC into its results folder, where the constraint files that
+# it sources would not be found, so the flow reads a one-line file that
+# sources it from the repository (written by the top Makefile)
+export SDC_FILE               = $(WORK_HOME)/constraints_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 5076.1
+export VTX_SCAN_EN_FREE       = 1
+
+# Map at the slow corner. ABC's default script gives slow logic on this kit,
+# and its buffers are removed again at the floorplan.
+export LIB_FILES          = $(SLOW_LIB_FILES)
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Timing corners
+export CORNERS = slow fast
+
+# Floorplan
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 1.2
+export CORE_MARGIN       = 3.78
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+export FOOTPRINT_TCL     = $(FLOW_COMMON_DIR)/pins.tcl
+export PIN_LAYER_EDGE_WE = Metal3
+export PIN_LAYER_EDGE_NS = Metal4
+export PDN_TCL           = $(FLOW_KIT_DIR)/pdn.tcl
+
+# The platform's tracks miss the cells' pin grid
+export MAKE_TRACKS   = $(FLOW_KIT_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_KIT_DIR)/fastroute.tcl
+
+# Pin placement by script needs none of the platform's pad views
+export LOAD_ADDITIONAL_FILES = 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY         = 0.68
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/place_report.tcl

@@ -1,0 +1,17 @@
+# Placed timing
+
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+set unit "[sta::unit_scale_abbreviation time][sta::unit_suffix time]"
+set worst [format "%.3f %s" [worst_slack -max -corner slow] $unit]
+set total [format "%.1f %s" [total_negative_slack -max -corner slow] $unit]
+
+# Report the slow corner's worst paths, with both corners loaded
+set file [open $report w]
+puts $file "Placed setup timing at the slow corner: WNS $worst, TNS $total"
+close $file
+sta::redirect_file_append_begin $report
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format summary
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}
+sta::redirect_file_end
+
+utl::info FLW 931 "Placed timing at the slow corner: WNS $worst, TNS $total."

@@ -1,0 +1,161 @@
+# Scan chain stitching
+
+source $::env(FLOW_KIT_DIR)/scan_cells.tcl
+source $::env(FLOW_COMMON_DIR)/scan_query.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set data_pin D
+set clock_pin [dict get $scan_pins clock]
+set scan_in_pin [dict get $scan_pins data]
+set scan_out_pin [dict get $scan_pins output]
+set resets [reset_ports $::env(DESIGN_JSON)]
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+
+# Collect the scan flops with their place, clock and crossing role
+set scan_masters [dict values $scan_twins]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flops [dict create inst $inst \
+    x [expr {([$box xMin] + [$box xMax]) / 2}] \
+    y [expr {([$box yMin] + [$box yMax]) / 2}] \
+    clock [clock_domain $inst $clock_pin] \
+    capture [is_crossing_capture $inst $data_pin $clock_pin $resets]]
+}
+set flop_count [llength $flops]
+utl::info FLW 921 "Scan stitch: $flop_count flops in $chain_count chains."
+
+# Rank clocks by flop count, so that a chain takes the larger clock first and
+# changes clock at most once
+set clock_sizes {}
+foreach flop $flops {
+  dict incr clock_sizes [dict get $flop clock]
+}
+set clock_order [dict keys [lsort -integer -decreasing -stride 2 -index 1 $clock_sizes]]
+
+# Cut the core into one stripe a chain, west to east, with equal flop counts
+set flops [lsort -integer -command {apply {{a b} {expr {[dict get $a x] - [dict get $b x]}}}} $flops]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  set stripe [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # Run down the stripe's west half and back up its east half, one clock
+  # after the other
+  set order {}
+  foreach clock $clock_order {
+    set members {}
+    foreach flop $stripe {
+      if {[dict get $flop clock] eq $clock} {
+        lappend members $flop
+      }
+    }
+    set half [expr {[llength $members] / 2}]
+    set west [lrange $members 0 [expr {$half - 1}]]
+    set east [lrange $members $half end]
+    lappend order {*}[lsort -integer -decreasing -command {apply {{a b} {expr {[dict get $a y] - [dict get $b y]}}}} $west]
+    lappend order {*}[lsort -integer -increasing -command {apply {{a b} {expr {[dict get $a y] - [dict get $b y]}}}} $east]
+  }
+
+  # End no chain on a crossing capture: swap the last flop with the nearest
+  # earlier one of the same clock that is not one
+  set last [expr {[llength $order] - 1}]
+  if {[dict get [lindex $order $last] capture]} {
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $order $index]
+      if {![dict get $candidate capture] && [dict get $candidate clock] eq [dict get [lindex $order $last] clock]} {
+        set order [lreplace $order $index $index [lindex $order $last]]
+        set order [lreplace $order $last $last $candidate]
+        break
+      }
+    }
+  }
+  if {[dict get [lindex $order end] capture]} {
+    utl::error FLW 923 "Chain $chain can only end on a crossing capture."
+  }
+  lappend chains $order
+}
+
+# Return the net on an instance pin, making one when the pin is free
+proc pin_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Place a new cell at a location, for detailed placement to legalize
+proc new_cell {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set lockup_master [$db findMaster $lockup_cell]
+set buffer_master [$db findMaster $port_buffer_cell]
+set buffer_input [dict get $port_buffer_pins input]
+set buffer_output [dict get $port_buffer_pins output]
+set lockups 0
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+
+  # Buffer the scan input port into the chain's first flop
+  set head [lindex $order 0]
+  set buffer [new_cell $block $buffer_master "scan_in_buffer_$chain" [dict get $head x] [dict get $head y]]
+  [$buffer findITerm $buffer_input] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [odb::dbNet_create $block "scan_chain_${chain}_head"]
+  [$buffer findITerm $buffer_output] connect $net
+  [[dict get $head inst] findITerm $scan_in_pin] connect $net
+
+  # Link each flop to the next, through a lockup latch where the clock changes
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set previous [lindex $order [expr {$index - 1}]]
+    set current [lindex $order $index]
+    set from [dict get $previous inst]
+    set to [dict get $current inst]
+    set net [pin_net $block [$from findITerm $scan_out_pin] "scan_chain_${chain}_$index"]
+    if {[dict get $previous clock] ne [dict get $current clock]} {
+      set lockup [new_cell $block $lockup_master "scan_lockup_${chain}_$index" [dict get $previous x] [dict get $previous y]]
+      [$lockup findITerm [dict get $lockup_pins data]] connect $net
+      [$lockup findITerm [dict get $lockup_pins clock]] connect [[$from findITerm $clock_pin] getNet]
+      if {$lockup_tie_high ne ""} {
+        set tie [new_cell $block [$db findMaster [dict get $lockup_tie_high cell]] "scan_lockup_tie_${chain}_$index" [dict get $previous x] [dict get $previous y]]
+        set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$index"]
+        [$tie findITerm [dict get $lockup_tie_high output]] connect $tie_net
+        [$lockup findITerm [dict get $lockup_tie_high input]] connect $tie_net
+      }
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_$index"]
+      [$lockup findITerm [dict get $lockup_pins output]] connect $net
+      incr lockups
+    }
+    [$to findITerm $scan_in_pin] connect $net
+  }
+
+  # Drive the scan output port from the last flop through a buffer, in place
+  # of the tie cell that held it low
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tie [net_driver $port_net]
+  if {$tie ne ""} {
+    odb::dbInst_destroy [$tie getInst]
+  }
+  set tail [lindex $order end]
+  set from [dict get $tail inst]
+  set buffer [new_cell $block $buffer_master "scan_out_buffer_$chain" [dict get $tail x] [dict get $tail y]]
+  [$buffer findITerm $buffer_input] connect [pin_net $block [$from findITerm $scan_out_pin] "scan_chain_${chain}_tail"]
+  [$buffer findITerm $buffer_output] connect $port_net
+}
+
+# Connect the new cells' supplies
+global_connect
+
+utl::info FLW 922 "Scan stitch: chains of [expr {$flop_count / $chain_count}] to [expr {($flop_count + $chain_count - 1) / $chain_count}] flops, $lockups lockup latches."
