@@ -95,6 +95,7 @@ module vtx_tagger_tb;
   localparam int COUNT_LISTS = 3;
   localparam int COUNT_DROPPED = 4;
   localparam int COUNT_ERRORS = 5;
+  localparam int COUNT_ERRORS_LATE = 6;
 
   // APB outcome rules
   localparam int APB_NORMAL = 0;
@@ -179,6 +180,8 @@ module vtx_tagger_tb;
   int vertex_gap_percent = 0;
   int gap_longest = 4;
   int current_phase = 0;
+  bit sources_restart = 1'b1;
+  int partial_registered = 0;
 
   int ready_mode = READY_HIGH;
   logic [7:0] ready_pattern = 8'h01;
@@ -293,6 +296,8 @@ module vtx_tagger_tb;
   int generated_events = 0;
   int index_limit = 32;
   int noise_percent = 15;
+  int shower_partial_percent = 0;
+  int vertex_partial_percent = 0;
   int table_plan [32];
 
   // Case files
@@ -352,6 +357,7 @@ module vtx_tagger_tb;
       stage_valid[s] = 1'b0;
     end
     vertex_input_valid = 1'b0;
+    partial_registered = 0;
     lists_started = 0;
     list_open = 1'b0;
     list_beat = 0;
@@ -648,7 +654,8 @@ module vtx_tagger_tb;
       history_last = cycle + 1;
       if (!rst_n && rst_high_before) begin
         core_reset_epoch = core_reset_epoch + 1;
-        flush_sources();
+        if (sources_restart)
+          flush_sources();
       end
       rst_high_before = rst_n;
       return;
@@ -779,7 +786,12 @@ module vtx_tagger_tb;
       if (stage_valid[5] && stage[5].first)
         slots_used = slots_used - 1;
     end
+    // PROTOCOL_ERRORS may also count a beat one advance later, from the input register
     counter_add(COUNT_ERRORS, shower_partial + vertex_partial);
+    if (advance) begin
+      counter_add(COUNT_ERRORS_LATE, partial_registered);
+      partial_registered = shower_partial + vertex_partial;
+    end
 
     history[(cycle + 1) % HISTORY] = counters;
     history_last = cycle + 1;
@@ -793,7 +805,8 @@ module vtx_tagger_tb;
 
     if (!rst_n && rst_high_before) begin
       core_reset_epoch = core_reset_epoch + 1;
-      flush_sources();
+      if (sources_restart)
+        flush_sources();
     end
     rst_high_before = rst_n;
   endfunction
@@ -892,7 +905,8 @@ module vtx_tagger_tb;
     end
     foreach (candidates[i]) begin
       /* verilator unroll_disable */
-      if (counter_of(candidates[i], which) == value)
+      if (counter_of(candidates[i], which) == value ||
+          (which == COUNT_ERRORS && counter_of(candidates[i], COUNT_ERRORS_LATE) == value))
         kept.push_back(candidates[i]);
     end
     if (kept.size() == 0) begin
@@ -1363,8 +1377,8 @@ module vtx_tagger_tb;
                                        int absent);
     for (int k = 0; k < pairs; k++) begin
       /* verilator unroll_disable */
-      push_list(random_range(list_low, list_high), holes, 0);
-      push_event(random_range(event_low, event_high), absent, 0);
+      push_list(random_range(list_low, list_high), holes, vertex_partial_percent);
+      push_event(random_range(event_low, event_high), absent, shower_partial_percent);
     end
   endfunction
 
@@ -1453,8 +1467,8 @@ module vtx_tagger_tb;
       case (request.kind)
         0: push_traffic(request.count, request.list_low, request.list_high, request.event_low, request.event_high,
                         request.holes, request.absent);
-        1: push_list(request.list_low, request.holes, 0);
-        default: push_event(request.event_low, request.absent, 0);
+        1: push_list(request.list_low, request.holes, vertex_partial_percent);
+        default: push_event(request.event_low, request.absent, shower_partial_percent);
       endcase
       requests_done = requests_done + 1;
     end
@@ -1883,7 +1897,7 @@ module vtx_tagger_tb;
         for (int j = 0; j < 4; j++) begin
           /* verilator unroll_disable */
           data[24 * j +: 24] = vertex_entry(random_range(-100, 100), random_range(-100, 100));
-          keep[3 * j +: 3] = chance(40) ? 3'(random_range(1, 6)) : 3'b111;
+          keep[3 * j +: 3] = (k * 3 + b + j) % 7 == 0 ? 3'b111 : 3'((k * 3 + b + j) % 7);
         end
         push_vertex(data, keep, b == 2);
       end
@@ -1893,9 +1907,30 @@ module vtx_tagger_tb;
         for (int i = 0; i < 3; i++) begin
           /* verilator unroll_disable */
           showers[64 * i +: 64] = shower_at(random_range(-50, 50), random_range(-50, 50), random_range(0, 511));
-          shower_keep[8 * i +: 8] = chance(30) ? 8'(random_range(1, 254)) : chance(20) ? 8'h00 : 8'hFF;
+          // Every single kept bit and every single missing bit in each record position
+          if (k * 3 + b < 8)
+            shower_keep[8 * i +: 8] = 8'h01 << (k * 3 + b);
+          else if (k * 3 + b < 16)
+            shower_keep[8 * i +: 8] = ~(8'h01 << (k * 3 + b - 8));
+          else
+            shower_keep[8 * i +: 8] = chance(30) ? 8'(random_range(1, 254)) : chance(20) ? 8'h00 : 8'hFF;
         end
         push_shower(showers, shower_keep, b == 2);
+      end
+    end
+    drain(4000);
+
+    // Beats with no present record, at the start, middle and end of events
+    $display("lists: beats with no present record");
+    for (int k = 0; k < 6; k++) begin
+      queue_list(random_range(1, 8), 10, 0);
+      for (int b = 0; b < 3; b++) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 3; i++) begin
+          /* verilator unroll_disable */
+          showers[64 * i +: 64] = shower_at(random_range(-50, 50), random_range(-50, 50), random_range(0, 511));
+        end
+        push_shower(showers, b == k % 3 || k >= 4 ? 24'h000000 : 24'hFFFFFF, b == 2);
       end
     end
     drain(4000);
@@ -2192,6 +2227,24 @@ module vtx_tagger_tb;
     write_register(ADDRESS_COUNT_CLEAR, random32());
     read_counters();
     ready_mode = READY_RANDOM;
+    drain(30000);
+
+    // Short events and lists, so that a frozen pipeline holds last beats, partial records and list ends
+    $display("apb: counters frozen at random points of short events and lists");
+    shower_partial_percent = 10;
+    vertex_partial_percent = 10;
+    queue_traffic(60, 1, 10, 1, 2, 10, 10);
+    for (int round = 0; round < 6; round++) begin
+      /* verilator unroll_disable */
+      ready_mode = READY_HIGH;
+      wait_cycles(random_range(5, 40));
+      ready_mode = READY_LOW;
+      wait_cycles(4);
+      read_counters();
+    end
+    shower_partial_percent = 0;
+    vertex_partial_percent = 0;
+    ready_mode = READY_RANDOM;
     wait_cycles(200);
 
     // ENABLE low holds both inputs
@@ -2217,6 +2270,8 @@ module vtx_tagger_tb;
     logic [31:0] read_data;
     bit error;
     int waited;
+    int events_left;
+    int lists_left;
 
     realistic_table();
     configure(12, 30);
@@ -2303,6 +2358,47 @@ module vtx_tagger_tb;
     wait_pclk(6);
     write_after_reset(ADDRESS_WINDOW, 32'h0000_1E0A);
     read_register(ADDRESS_WINDOW);
+    write_table(0, 31);
+    set_enable(1'b1);
+    drain(20000);
+    read_counters();
+
+    // Sources that go on after the reset pair by order from it
+    $display("core_reset: sources not restarted, so events and lists pair by their order from the reset");
+    queue_traffic(30, 4, 8, 6, 12, 5, 5);
+    waited = 0;
+    while (!(in_event && list_open) && waited < 5000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    if (!(in_event && list_open))
+      fail("no point in mid-event and mid-list came up before the core reset");
+    sources_restart = 1'b0;
+    core_reset(reset_min_cycles);
+    sources_restart = 1'b1;
+
+    // Lists that the reset lost leave events without a list, so send empty lists for them
+    events_left = 0;
+    lists_left = 0;
+    foreach (shower_queue[i]) begin
+      /* verilator unroll_disable */
+      events_left = events_left + int'(shower_queue[i].last);
+    end
+    foreach (vertex_queue[i]) begin
+      /* verilator unroll_disable */
+      lists_left = lists_left + int'(vertex_queue[i].last);
+    end
+    $display("core_reset: %0d events and %0d lists left in the sources", events_left, lists_left);
+    for (int k = lists_left; k < events_left; k++) begin
+      /* verilator unroll_disable */
+      push_vertex({random32(), random32(), random32()}, 12'h000, 1'b1);
+    end
+    for (int k = events_left; k < lists_left; k++) begin
+      /* verilator unroll_disable */
+      push_shower({random32(), random32(), random32(), random32(), random32(), random32()}, 24'hFFFFFF, 1'b1);
+    end
+    wait_pclk(6);
+    write_after_reset(ADDRESS_WINDOW, 32'h0000_1E0A);
     write_table(0, 31);
     set_enable(1'b1);
     drain(20000);
