@@ -35,6 +35,10 @@ orfs = cd $(call work,$1) && taskset -c $(CPUS_$1) $(MAKE) --no-print-directory 
   WORK_HOME=$(call work,$1) NUM_CORES=$(NUM_CORES) \
   $(if $(DONT_USE_$1),DONT_USE_CELLS='$(DONT_USE_$1)') $(ORFS_ARGS)
 
+# Digest files without their comment and blank lines, so that a reworded
+# comment in a script or setting reruns nothing
+digest = for file in $1; do printf '%s ' $$file; sed -e '/^[[:space:]]*\#/d' -e '/^[[:space:]]*$$/d' $$file | sha256sum; done
+
 # Write a file only when its content changes, so that make reruns a stage
 # when its inputs' content changes and not when only their dates do
 define update_if_changed
@@ -47,23 +51,25 @@ define kit_rules
 # Content of each stage's inputs
 $(call stamps,$1)/yosys.sum: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum designs/vtx_tagger_$1.json $(call rtl,$1) flow/$1/config.mk > $$@.new
+	@sha256sum designs/vtx_tagger_$1.json $(call rtl,$1) > $$@.new
+	@$$(call digest,flow/$1/config.mk) >> $$@.new
 	@echo "$(DONT_USE_$1)" >> $$@.new
 	$$(update_if_changed)
 
-$(call stamps,$1)/constraints.sum: FORCE
+$(call stamps,$1)/scan.sum: FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(SDC_$1) $(wildcard constraints/*.sdc constraints/func/*.sdc) > $$@.new
+	@$$(call digest,flow/scripts/scan_swap.tcl flow/$1/scan_cells.tcl) >> $$@.new
 	$$(update_if_changed)
 
 $(call stamps,$1)/floorplan.sum: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum flow/$1/config.mk flow/scripts/scan_swap.tcl flow/scripts/pins.tcl $(wildcard flow/$1/*.tcl) > $$@.new
+	@$$(call digest,flow/$1/config.mk flow/scripts/pins.tcl $(wildcard flow/$1/*.tcl)) > $$@.new
 	$$(update_if_changed)
 
 $(call stamps,$1)/place.sum: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum flow/$1/config.mk flow/scripts/scan_query.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/$1/scan_cells.tcl > $$@.new
+	@$$(call digest,flow/$1/config.mk flow/scripts/scan_query.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/$1/scan_cells.tcl) > $$@.new
 	$$(update_if_changed)
 
 # Point the flow at the repository's constraints
@@ -77,9 +83,12 @@ $(call results,$1)/1_2_yosys.v: $(call stamps,$1)/yosys.sum
 	@echo "== $1: synthesis"
 	$(call orfs,$1) do-yosys-canonicalize do-yosys
 
-$(call results,$1)/1_synth.odb: $(call results,$1)/1_2_yosys.v $(call stamps,$1)/constraints.sum $(call work,$1)/constraints_func.sdc
+# Swap the flops for scan flops in the synthesized database, before the
+# floorplan reads the constraints onto them
+$(call results,$1)/1_synth.odb: $(call results,$1)/1_2_yosys.v $(call stamps,$1)/scan.sum $(call work,$1)/constraints_func.sdc
 	cp $(call work,$1)/constraints_func.sdc $(call results,$1)/1_2_yosys.sdc
 	$(call orfs,$1) do-1_synth
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
 
 $(call results,$1)/2_floorplan.odb: $(call results,$1)/1_synth.odb $(call stamps,$1)/floorplan.sum
 	@echo "== $1: floorplan"

@@ -39,7 +39,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export CORE_UTILIZATION  = 58
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN       = 2.16
-export PRE_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export FOOTPRINT_TCL     = $(FLOW_COMMON_DIR)/pins.tcl
 export PIN_LAYER_EDGE_WE = M4
 export PIN_LAYER_EDGE_NS = M5

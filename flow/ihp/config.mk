@@ -34,7 +34,6 @@ export CORNERS = slow fast
 export CORE_UTILIZATION  = 58
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN       = 3.78
-export PRE_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export FOOTPRINT_TCL     = $(FLOW_COMMON_DIR)/pins.tcl
 export PIN_LAYER_EDGE_WE = Metal3
 export PIN_LAYER_EDGE_NS = Metal4

@@ -1,15 +1,18 @@
 # Scan flop swap
 
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_KIT_DIR)/scan_cells.tcl
+load_design 1_synth.odb 1_synth.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set enable_pin [dict get $scan_pins enable]
 
-# Replace every flop by its scan twin under the same name. The swap runs
-# before the core is sized, so the outline follows the scan netlist's area.
-# The odb edit stands in for scan_replace, which crashes on ASAP7.
+# Replace every flop by its scan twin under the same name, on the synthesized
+# database, so that the floorplan sizes the core from the scan netlist and
+# reads the constraints onto the scan flops. The odb edit stands in for
+# scan_replace, which crashes on ASAP7.
 set swapped 0
 foreach register [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $register]
@@ -41,3 +44,5 @@ utl::info FLW 902 "Scan swap: $swapped flops replaced by their scan twins."
 if {$swapped == 0} {
   utl::error FLW 903 "Scan swap found no flops."
 }
+
+write_db $::env(RESULTS_DIR)/1_synth.odb
