@@ -27,9 +27,10 @@ module vtx_lane (
     end
   endfunction
 
-  // Radix-4 Booth rows of r times a signed 16-bit multiplier. Each negated row
-  // is the complement, and its +1 goes into the last row at the row's weight.
-  function automatic logic [8:0][27:0] booth_rows(input logic [11:0] r, input logic [15:0] multiplier);
+  // Radix-4 Booth rows of r times a signed 16-bit multiplier, plus an offset.
+  // Each negated row is the complement, and its +1 goes into the last row at
+  // the row's weight. The offset fills the low bits of row 7, which are zero.
+  function automatic logic [8:0][27:0] booth_rows(input logic [11:0] r, input logic [15:0] multiplier, input logic [13:0] offset);
     logic [16:0] bits;
     logic [2:0]  digit;
     logic [27:0] multiple;
@@ -47,6 +48,7 @@ module vtx_lane (
       booth_rows[i] = multiple << (2 * i);
       booth_rows[8][2*i] = digit == 3'b100 || digit == 3'b101 || digit == 3'b110;
     end
+    booth_rows[7][13:0] = offset;
   endfunction
 
   // Reduce nine rows to a sum row and a carry row with 3:2 compressors. Each
@@ -89,7 +91,7 @@ module vtx_lane (
     logic [13:0] t;
     logic [8:0]  cluster;
     logic        present;
-    logic [12:0] z0;
+    logic [17:0] z0_wide;
     logic [23:0] rg_sum;
     logic [23:0] rg_carry;
   } stage3_t;
@@ -135,11 +137,13 @@ module vtx_lane (
 
   assign stage_enable = advance | core_reset;
 
-  // S1: table index from |s|, r*s reduced to a sum and a carry row
+  // S1: table index from |s|, r*s + 1023 reduced to a sum and a carry row.
+  // The offset rounds the subtrahend, so z - floor((r*s + 1023) / 2048) is
+  // z - r*s rounded half up.
   assign slope = record[40:25];
   assign slope_negated = -slope;
   assign slope_magnitude = !slope[15] ? slope[14:0] : slope_negated[15] ? 15'h7fff : slope_negated[14:0];
-  assign rs_rows = compress(booth_rows(record[24:13], record[40:25]));
+  assign rs_rows = compress(booth_rows(record[24:13], record[40:25], 14'd1023));
 
   assign stage1_next.z = record[12:0];
   assign stage1_next.r = record[24:13];
@@ -160,9 +164,8 @@ module vtx_lane (
     .q       (stage1)
   );
 
-  // S2: table read, r*s complete. Adding 1023 before the shift rounds the
-  // subtrahend so that z - floor((r*s + 1023) / 2048) rounds z - r*s half up.
-  assign rs_total = stage1.rs_sum + stage1.rs_carry + 28'd1023;
+  // S2: table read, r*s complete
+  assign rs_total = stage1.rs_sum + stage1.rs_carry;
 
   assign stage2_next.z = stage1.z;
   assign stage2_next.r = stage1.r;
@@ -182,14 +185,14 @@ module vtx_lane (
     .q       (stage2)
   );
 
-  // S3: z0 saturated, r*g reduced to a sum and a carry row
+  // S3: z0 before saturation, r*g + 255 reduced to a sum and a carry row
   assign z0_wide = $signed({5'd0, stage2.z}) - 18'($signed(stage2.rs_rounded));
-  assign rg_rows = compress(booth_rows(stage2.r, {4'd0, stage2.g}));
+  assign rg_rows = compress(booth_rows(stage2.r, {4'd0, stage2.g}, 14'd255));
 
   assign stage3_next.t = stage2.t;
   assign stage3_next.cluster = stage2.cluster;
   assign stage3_next.present = stage2.present;
-  assign stage3_next.z0 = saturate12(z0_wide);
+  assign stage3_next.z0_wide = z0_wide;
   assign stage3_next.rg_sum = rg_rows[0][23:0];
   assign stage3_next.rg_carry = rg_rows[1][23:0];
 
@@ -203,13 +206,13 @@ module vtx_lane (
     .q       (stage3)
   );
 
-  // S4: r*g complete, rounded as in S2
-  assign rg_total = stage3.rg_sum + stage3.rg_carry + 24'd255;
+  // S4: z0 saturated, r*g complete
+  assign rg_total = stage3.rg_sum + stage3.rg_carry;
 
   assign stage4_next.t = stage3.t;
   assign stage4_next.cluster = stage3.cluster;
   assign stage4_next.present = stage3.present;
-  assign stage4_next.z0 = stage3.z0;
+  assign stage4_next.z0 = saturate12(stage3.z0_wide);
   assign stage4_next.rg_rounded = rg_total[23:9];
 
   vtx_gated_register #(
