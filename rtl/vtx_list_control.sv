@@ -27,13 +27,15 @@ module vtx_list_control (
 );
 
   logic       in_list;
-  logic       in_list_next;
   logic       list_opens;
   logic       list_closes;
   logic [3:0] list_beat_next;
   logic [2:0] list_slot_next;
   logic [2:0] busy;
   logic [2:0] busy_next;
+  logic [2:0] busy_kept;
+  logic       ok_held;
+  logic       ok_closed;
   logic       vertex_ok_next;
   logic       fill_step;
   logic       fill_write;
@@ -43,7 +45,6 @@ module vtx_list_control (
   assign in_list = list_beat != 4'd0;
   assign list_opens = vertex_handshake & !in_list;
   assign list_closes = vertex_handshake & vertex_last;
-  assign in_list_next = vertex_handshake ? !vertex_last : in_list;
 
   always_comb begin
     if (list_closes) begin
@@ -59,10 +60,15 @@ module vtx_list_control (
 
   // Hold a slot from the first beat of its list until the copy
   assign copy_enable = advance & stage4_valid & stage4_start;
-  assign busy_next = (busy | (list_slot & {3{list_opens}})) & ~(copy_slot & {3{copy_enable}});
+  assign busy_kept = busy & ~(copy_slot & {3{copy_enable}});
+  assign busy_next = busy_kept | (list_slot & {3{list_opens}});
 
-  // Accept a beat that continues a list or opens one in a free slot
-  assign vertex_ok_next = enable & (in_list_next | ((busy_next & list_slot_next) == 3'd0));
+  // Accept a beat that continues a list or opens one in a free slot. Both
+  // outcomes of this cycle's handshake are worked out from registers first,
+  // so the late tvalid and tlast inputs pass through one mux only.
+  assign ok_held = enable & (in_list | ((busy_kept & list_slot) == 3'd0));
+  assign ok_closed = enable & ((busy_kept & {list_slot[1:0], list_slot[2]}) == 3'd0);
+  assign vertex_ok_next = !vertex_handshake ? ok_held : vertex_last ? ok_closed : enable;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
