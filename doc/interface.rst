@@ -503,14 +503,15 @@ The counters advance as follows.
      - Its present records with the no-vertex flag
      - The beat is loaded into the output register
    * - LISTS
-     - 1 for a vertex beat with ``s_vertex_tlast``
+     - 1 for a vertex beat with ``s_vertex_tlast``, also when that beat is
+       dropped
      - The beat is written into its queue slot
    * - DROPPED_BEATS
      - 1 for each vertex beat after the eighth of its list
      - The beat is written into its queue slot
    * - PROTOCOL_ERRORS
-     - Each partly kept shower record or vertex entry
-     - The beat is registered at the input
+     - Each partly kept shower record or vertex entry, also in a dropped beat
+     - The beat leaves its input register
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

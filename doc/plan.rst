@@ -42,22 +42,22 @@ vertices of the active list in every cycle.
    * - S0
      - Input register of the accepted beat, event-start flag
    * - S1
-     - \|s\| and table index, partial products of r*s
+     - \|s\| and table index, r*s partial products reduced to a sum and a
+       carry row
    * - S2
-     - Path-length table read, r*s complete
+     - Path-length table read, r*s rows added, z - r*s
    * - S3
-     - z0 rounded and saturated, partial products of r*g
+     - r*g partial products reduced to a sum and a carry row
    * - S4
-     - r*g complete
+     - r*g rows added, z0 saturated
    * - S5
-     - t0 rounded and saturated, z0 and t0 registered to drive the match
-       array
+     - t0 saturated, z0 and t0 registered to drive the match array
    * - S6
      - 32 x 3 bound comparisons, match vectors registered
    * - S7
-     - Lowest index, count, no-vertex flag, untagged accumulation
+     - Lowest index, count, no-vertex flag
    * - S8
-     - Output register
+     - Output register with the untagged accumulation
 
 A beat accepted in cycle 0 is in S0 during cycle 1 and in S8 during cycle 9,
 which is the latency of 9 cycles of the interface specification. Three of the
@@ -71,10 +71,13 @@ drives the enables of the clock gates of the stream registers, so it reaches a
 few hundred gate enables rather than every flop, and it has a full cycle to get
 there. There is no skid buffer.
 
-The multipliers are split by hand. r*s (12 x 16 bits) is formed as two 12 x 8
-partial products in S1 and summed in S2. r*g (12 x 12 bits) is split alike
-across S3 and S4. The rounding is one add of the half and a truncation, and
-the saturation compares the upper bits.
+The multipliers are split by hand. Two halves of a plain product took 1,000
+to 1,100 ps a stage at the ASAP7 slow corner, so each product is formed as
+Booth partial products reduced to a sum and a carry row in one stage, and the
+two rows are added in the next. The rounding folds into the product as
+z0 = z - floor((r*s + 1023) / 2048) and t0 = t - floor((r*g + 255) / 512), which
+equal the interface specification's formulas. The constants sit in spare zero
+bits of one partial-product row. The saturation compares the upper bits.
 
 Lists
 -----
