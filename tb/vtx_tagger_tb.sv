@@ -108,6 +108,7 @@ module vtx_tagger_tb;
   localparam int READY_LOW = 1;
   localparam int READY_PATTERN = 2;
   localparam int READY_RANDOM = 3;
+  localparam int READY_HOLD = 4;
 
   localparam int LIST_RING = 8;
   localparam int GENERATED_RING = 64;
@@ -191,6 +192,7 @@ module vtx_tagger_tb;
   int ready_run = 0;
   bit ready_level = 1'b1;
   bit ready_now = 1'b0;
+  int hold_target = 0;
   bit ready_previous = 1'b0;
 
   // Configuration model
@@ -234,6 +236,8 @@ module vtx_tagger_tb;
 
   // Counter model and snapshot
   counters_t counters = '0;
+  counters_t clear_offsets[$];
+  counters_t candidate_offsets[$];
   counters_t history [HISTORY];
   int history_last = 0;
   counters_t candidates[$];
@@ -304,9 +308,7 @@ module vtx_tagger_tb;
   logic [11:0] arith_table [32];
   logic [95:0] arith_vectors [256];
 
-  // ---------------------------------------------------------------------------
   // Counters
-  // ---------------------------------------------------------------------------
 
   function automatic logic [31:0] counter_of(counters_t values, int which);
     return values[32 * which +: 32];
@@ -316,9 +318,7 @@ module vtx_tagger_tb;
     counters[32 * which +: 32] = counters[32 * which +: 32] + 32'(amount);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Expected tags
-  // ---------------------------------------------------------------------------
 
   function automatic logic [47:0] expected_tag(logic [63:0] shower, int list);
     longint z0_wide;
@@ -347,9 +347,7 @@ module vtx_tagger_tb;
             shower[63:55]};
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Model reset
-  // ---------------------------------------------------------------------------
 
   function automatic void model_reset();
     for (int s = 0; s < 9; s++) begin
@@ -371,6 +369,10 @@ module vtx_tagger_tb;
     counters = '0;
     candidates.delete();
     candidates.push_back('0);
+    candidate_offsets.delete();
+    candidate_offsets.push_back('0);
+    clear_offsets.delete();
+    clear_offsets.push_back('0);
     enable_model = 1'b0;
     hz_model = 0;
     ht_model = 0;
@@ -399,9 +401,32 @@ module vtx_tagger_tb;
     return !vertex_input_valid;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core-side driver, at the falling edge of clk
-  // ---------------------------------------------------------------------------
+
+  // Ready falls where the frozen pipeline will hold the chosen beat: a last beat entering the stage ahead of the
+  // output register, or a list end or dropped beat entering the vertex input register
+  function automatic bit hold_point();
+    bit vertex_taken;
+    bit shower_taken;
+    bit partial;
+    vertex_taken = vertex_presenting && enable_model && ready_now && (list_open || slots_used < 3);
+    shower_taken = shower_presenting && enable_model && ready_now && (in_event || lists_unclaimed > 0);
+    partial = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      /* verilator unroll_disable */
+      partial = partial || (s_shower_tkeep[8 * i +: 8] != 8'h00 && s_shower_tkeep[8 * i +: 8] != 8'hFF);
+    end
+    case (hold_target)
+      0:
+        return stage_valid[6] && stage[6].last;
+      1:
+        return vertex_taken && s_vertex_tlast;
+      2:
+        return vertex_taken && list_open && list_beat >= 8;
+      default:
+        return shower_taken && partial;
+    endcase
+  endfunction
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -411,6 +436,12 @@ module vtx_tagger_tb;
         return 1'b0;
       READY_PATTERN:
         return ready_pattern[cycle % ready_period];
+      READY_HOLD: begin
+        if (!hold_point())
+          return 1'b1;
+        ready_mode = READY_LOW;
+        return 1'b0;
+      end
       default: begin
         if (ready_run <= 0) begin
           ready_level = chance(ready_percent);
@@ -423,10 +454,6 @@ module vtx_tagger_tb;
   endfunction
 
   function automatic void core_drive();
-    ready_previous = ready_now;
-    ready_now = next_ready();
-    m_tag_ready = ready_now;
-
     // Shower source
     if (!shower_presenting && shower_queue.size() > 0 && !shower_pause && cycle >= shower_hold_until) begin
       if (shower_wait < 0)
@@ -472,11 +499,14 @@ module vtx_tagger_tb;
         s_vertex_tlast = 1'(random32());
       end
     end
+
+    // Sorter, after the sources so that a hold point can see this cycle's beats
+    ready_previous = ready_now;
+    ready_now = next_ready();
+    m_tag_ready = ready_now;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core-side checks, a quarter period after the falling edge
-  // ---------------------------------------------------------------------------
 
   function automatic string beat_text(tag_beat_t beat);
     string text;
@@ -811,9 +841,7 @@ module vtx_tagger_tb;
     rst_high_before = rst_n;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // APB master and register model
-  // ---------------------------------------------------------------------------
 
   function automatic int register_kind(logic [11:0] address);
     logic [11:0] word;
@@ -879,35 +907,71 @@ module vtx_tagger_tb;
     return (int'({address[11:2], 2'b00}) - int'(ADDRESS_EVENTS)) / 4;
   endfunction
 
-  // Check a counter read against the snapshot taken by the last EVENTS read
+  function automatic counters_t counters_less(counters_t values, counters_t offset);
+    counters_t result;
+    for (int i = 0; i < 7; i++) begin
+      /* verilator unroll_disable */
+      result[32 * i +: 32] = values[32 * i +: 32] - offset[32 * i +: 32];
+    end
+    return result;
+  endfunction
+
+  // Keep the clear points that some remaining candidate came from
+  function automatic void narrow_clear_offsets();
+    bit seen [logic [223:0]];
+    clear_offsets.delete();
+    foreach (candidate_offsets[i]) begin
+      /* verilator unroll_disable */
+      if (!seen.exists(candidate_offsets[i])) begin
+        seen[candidate_offsets[i]] = 1'b1;
+        clear_offsets.push_back(candidate_offsets[i]);
+      end
+    end
+  endfunction
+
+  // Check a counter read against the snapshot of the last EVENTS read. The model counts totals from reset; a
+  // COUNT_CLEAR that met traffic leaves one offset for each cycle that it may have landed in.
   function automatic void check_counter(logic [11:0] address, logic [31:0] value, int start_cycle, int end_cycle);
     counters_t kept[$];
+    counters_t kept_offsets[$];
+    counters_t values;
+    bit seen [logic [447:0]];
     int which;
     int last;
     which = counter_position(address);
     if (which == COUNT_EVENTS) begin
       last = end_cycle < history_last ? end_cycle : history_last;
       candidates.delete();
+      candidate_offsets.delete();
       for (int x = start_cycle; x <= last; x++) begin
         /* verilator unroll_disable */
-        if (counter_of(history[x % HISTORY], COUNT_EVENTS) == value) begin
-          if (candidates.size() == 0 || candidates[candidates.size() - 1] != history[x % HISTORY])
-            candidates.push_back(history[x % HISTORY]);
+        foreach (clear_offsets[k]) begin
+          /* verilator unroll_disable */
+          values = counters_less(history[x % HISTORY], clear_offsets[k]);
+          if (counter_of(values, COUNT_EVENTS) == value && !seen.exists({values, clear_offsets[k]})) begin
+            seen[{values, clear_offsets[k]}] = 1'b1;
+            candidates.push_back(values);
+            candidate_offsets.push_back(clear_offsets[k]);
+          end
         end
       end
       if (candidates.size() == 0) begin
         fail($sformatf("EVENTS read %0d, but the counter ran from %0d to %0d while the read crossed", value,
-                       counter_of(history[start_cycle % HISTORY], COUNT_EVENTS),
-                       counter_of(history[last % HISTORY], COUNT_EVENTS)));
-        candidates.push_back(history[last % HISTORY]);
+                       counter_of(counters_less(history[start_cycle % HISTORY], clear_offsets[0]), COUNT_EVENTS),
+                       counter_of(counters_less(history[last % HISTORY], clear_offsets[0]), COUNT_EVENTS)));
+        candidates.push_back(counters_less(history[last % HISTORY], clear_offsets[0]));
+        candidate_offsets.push_back(clear_offsets[0]);
       end
+      narrow_clear_offsets();
       return;
     end
     foreach (candidates[i]) begin
       /* verilator unroll_disable */
       if (counter_of(candidates[i], which) == value ||
-          (which == COUNT_ERRORS && counter_of(candidates[i], COUNT_ERRORS_LATE) == value))
+          (which == COUNT_ERRORS && counter_of(candidates[i], COUNT_ERRORS_LATE) == value)) begin
         kept.push_back(candidates[i]);
+        kept_offsets.push_back(candidate_offsets[i]);
+      end
     end
     if (kept.size() == 0) begin
       fail($sformatf("%s read %0d, but the snapshot holds %0d", register_name(address), value,
@@ -915,6 +979,8 @@ module vtx_tagger_tb;
       return;
     end
     candidates = kept;
+    candidate_offsets = kept_offsets;
+    narrow_clear_offsets();
   endfunction
 
   // The master runs in one process of its own and takes its work from a queue, so that the transfer code is
@@ -1030,9 +1096,12 @@ module vtx_tagger_tb;
         KIND_TABLE:
           table_model[command.address[6:2]] = command.data[11:0];
         KIND_COUNT_CLEAR: begin
-          if (history[apb_start_cycle % HISTORY] != counters)
-            fail("bench ordering: COUNT_CLEAR was written while the counters moved");
-          counters = '0;
+          clear_offsets.delete();
+          for (int x = apb_start_cycle + 1; x <= apb_end_cycle + 1 && x <= history_last; x++) begin
+            /* verilator unroll_disable */
+            if (clear_offsets.size() == 0 || clear_offsets[clear_offsets.size() - 1] != history[x % HISTORY])
+              clear_offsets.push_back(history[x % HISTORY]);
+          end
         end
         default: ;
       endcase
@@ -1112,9 +1181,7 @@ module vtx_tagger_tb;
     fail($sformatf("APB write of %s still ended with pslverr long after the core reset", register_name(address)));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Timing helpers
-  // ---------------------------------------------------------------------------
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -1222,9 +1289,7 @@ module vtx_tagger_tb;
     presetn = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------------
   // Stimulus
-  // ---------------------------------------------------------------------------
 
   function automatic int next_gap(int percent);
     return chance(percent) ? random_range(1, gap_longest) : 0;
@@ -1440,10 +1505,6 @@ module vtx_tagger_tb;
     generated_lists = generated_lists + 1;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Run start
-  // ---------------------------------------------------------------------------
-
   // Stimulus is made in one process of its own, for the same reason as the APB master
   typedef struct {
     int kind;
@@ -1505,6 +1566,7 @@ module vtx_tagger_tb;
     queue_request(2, 1, 0, 0, beats, beats, 0, absent);
   endtask
 
+  // Run start
   task automatic start_resets(int core_cycles, int apb_cycles);
     fork
       begin
@@ -1520,9 +1582,7 @@ module vtx_tagger_tb;
     wait_cycles(4);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Tests
-  // ---------------------------------------------------------------------------
 
   task automatic test_workload();
     int cycles;
@@ -2127,6 +2187,7 @@ module vtx_tagger_tb;
   endtask
 
   task automatic test_apb();
+    int waited;
     logic [11:0] unmapped [12];
     logic [31:0] read_data;
     bit error;
@@ -2229,19 +2290,43 @@ module vtx_tagger_tb;
     ready_mode = READY_RANDOM;
     drain(30000);
 
-    // Short events and lists, so that a frozen pipeline holds last beats, partial records and list ends
-    $display("apb: counters frozen at random points of short events and lists");
+    // A clear meets an increment in almost every cycle of full-rate traffic
+    $display("apb: COUNT_CLEAR against full-rate traffic");
+    ready_mode = READY_HIGH;
+    shower_gap_percent = 0;
+    vertex_gap_percent = 0;
+    queue_traffic(24, 8, 8, 8, 8, 0, 10);
+    wait_cycles(40);
+    write_register(ADDRESS_COUNT_CLEAR, random32());
+    read_counters();
+    drain(5000);
+    read_counters();
+    shower_gap_percent = 10;
+    vertex_gap_percent = 10;
+
+    // Frozen with a last beat ahead of the output register, a list end or a dropped beat at the vertex input
+    $display("apb: counters frozen with a last beat, a list end, a dropped beat or a partial record held");
+    noise_percent = 40;
     shower_partial_percent = 10;
     vertex_partial_percent = 10;
-    queue_traffic(60, 1, 10, 1, 2, 10, 10);
-    for (int round = 0; round < 6; round++) begin
+    queue_traffic(40, 1, 12, 1, 3, 10, 10);
+    for (int round = 0; round < 12; round++) begin
       /* verilator unroll_disable */
-      ready_mode = READY_HIGH;
-      wait_cycles(random_range(5, 40));
-      ready_mode = READY_LOW;
-      wait_cycles(4);
+      hold_target = round % 4;
+      ready_mode = READY_HOLD;
+      waited = 0;
+      while (ready_mode == READY_HOLD && waited < 3000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      if (ready_mode == READY_HOLD)
+        fail($sformatf("no hold point of kind %0d came up", hold_target));
+      wait_cycles(3);
       read_counters();
+      ready_mode = READY_HIGH;
+      wait_cycles(random_range(1, 20));
     end
+    noise_percent = 15;
     shower_partial_percent = 0;
     vertex_partial_percent = 0;
     ready_mode = READY_RANDOM;
@@ -2619,9 +2704,7 @@ module vtx_tagger_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Run
-  // ---------------------------------------------------------------------------
 
   task automatic run_core_clock();
     real next_edge;
@@ -2753,6 +2836,8 @@ module vtx_tagger_tb;
       /* verilator unroll_disable */
       history[i] = '0;
     end
+    clear_offsets.push_back('0);
+    candidate_offsets.push_back('0);
     for (int s = 0; s < 9; s++) begin
       /* verilator unroll_disable */
       stage_valid[s] = 1'b0;
