@@ -95,7 +95,6 @@ module vtx_tagger_tb;
   localparam int COUNT_LISTS = 3;
   localparam int COUNT_DROPPED = 4;
   localparam int COUNT_ERRORS = 5;
-  localparam int COUNT_ERRORS_LATE = 6;
 
   // APB outcome rules
   localparam int APB_NORMAL = 0;
@@ -403,8 +402,8 @@ module vtx_tagger_tb;
 
   // Core-side driver, at the falling edge of clk
 
-  // Ready falls where the frozen pipeline will hold the chosen beat: a last beat entering the stage ahead of the
-  // output register, or a list end or dropped beat entering the vertex input register
+  // Ready falls where the frozen pipeline will hold the chosen beat: a last beat entering stage S0 to S8 (targets 0
+  // to 8), a list end, a dropped beat or a partial shower record entering an input register (targets 9 to 11)
   function automatic bit hold_point();
     bit vertex_taken;
     bit shower_taken;
@@ -418,13 +417,15 @@ module vtx_tagger_tb;
     end
     case (hold_target)
       0:
-        return stage_valid[6] && stage[6].last;
-      1:
-        return vertex_taken && s_vertex_tlast;
-      2:
+        return shower_taken && s_shower_tlast;
+      9:
+        return vertex_taken && s_vertex_tlast && !(list_open && list_beat >= 8);
+      10:
         return vertex_taken && list_open && list_beat >= 8;
-      default:
+      11:
         return shower_taken && partial;
+      default:
+        return stage_valid[hold_target - 1] && stage[hold_target - 1].last;
     endcase
   endfunction
 
@@ -628,6 +629,12 @@ module vtx_tagger_tb;
       end
     end else begin
       list_truncated[list_filling] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        /* verilator unroll_disable */
+        keep_bits = s_vertex_tkeep[3 * j +: 3];
+        if (keep_bits != 3'b000 && keep_bits != 3'b111)
+          partial = partial + 1;
+      end
     end
     dropped = list_beat >= 8;
     last = s_vertex_tlast;
@@ -816,10 +823,9 @@ module vtx_tagger_tb;
       if (stage_valid[5] && stage[5].first)
         slots_used = slots_used - 1;
     end
-    // PROTOCOL_ERRORS may also count a beat one advance later, from the input register
-    counter_add(COUNT_ERRORS, shower_partial + vertex_partial);
+    // PROTOCOL_ERRORS counts a beat when it leaves its input register
     if (advance) begin
-      counter_add(COUNT_ERRORS_LATE, partial_registered);
+      counter_add(COUNT_ERRORS, partial_registered);
       partial_registered = shower_partial + vertex_partial;
     end
 
@@ -909,7 +915,7 @@ module vtx_tagger_tb;
 
   function automatic counters_t counters_less(counters_t values, counters_t offset);
     counters_t result;
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 6; i++) begin
       /* verilator unroll_disable */
       result[32 * i +: 32] = values[32 * i +: 32] - offset[32 * i +: 32];
     end
@@ -918,7 +924,7 @@ module vtx_tagger_tb;
 
   // Keep the clear points that some remaining candidate came from
   function automatic void narrow_clear_offsets();
-    bit seen [logic [223:0]];
+    bit seen [logic [191:0]];
     clear_offsets.delete();
     foreach (candidate_offsets[i]) begin
       /* verilator unroll_disable */
@@ -935,7 +941,7 @@ module vtx_tagger_tb;
     counters_t kept[$];
     counters_t kept_offsets[$];
     counters_t values;
-    bit seen [logic [447:0]];
+    bit seen [logic [383:0]];
     int which;
     int last;
     which = counter_position(address);
@@ -967,8 +973,7 @@ module vtx_tagger_tb;
     end
     foreach (candidates[i]) begin
       /* verilator unroll_disable */
-      if (counter_of(candidates[i], which) == value ||
-          (which == COUNT_ERRORS && counter_of(candidates[i], COUNT_ERRORS_LATE) == value)) begin
+      if (counter_of(candidates[i], which) == value) begin
         kept.push_back(candidates[i]);
         kept_offsets.push_back(candidate_offsets[i]);
       end
@@ -1339,7 +1344,7 @@ module vtx_tagger_tb;
         entry_keep = 3'b111;
         if (chance(holes))
           entry_keep = 3'b000;
-        else if (b < 8 && chance(partials))
+        else if (chance(partials))
           entry_keep = 3'(random_range(1, 6));
         data[24 * j +: 24] = vertex_entry(z, t);
         keep[3 * j +: 3] = entry_keep;
@@ -1938,7 +1943,7 @@ module vtx_tagger_tb;
           /* verilator unroll_disable */
           data[24 * j +: 24] = vertex_entry(random_range(-100, 100), random_range(-100, 100));
         end
-        keep = b == 3 ? 12'h1C7 : 12'hFFF;
+        keep = b == 3 ? 12'h1C7 : b >= 8 && b % 3 == 0 ? 12'hE4F : 12'hFFF;
         push_vertex(data, keep, b == lengths[k] - 1);
       end
       generated_lists = generated_lists + 1;
@@ -2305,14 +2310,14 @@ module vtx_tagger_tb;
     vertex_gap_percent = 10;
 
     // Frozen with a last beat ahead of the output register, a list end or a dropped beat at the vertex input
-    $display("apb: counters frozen with a last beat, a list end, a dropped beat or a partial record held");
+    $display("apb: counters frozen with a last beat in each stage, a list end, a dropped beat or a partial record held");
     noise_percent = 40;
     shower_partial_percent = 10;
     vertex_partial_percent = 10;
-    queue_traffic(40, 1, 12, 1, 3, 10, 10);
+    queue_traffic(40, 1, 10, 1, 3, 10, 10);
     for (int round = 0; round < 12; round++) begin
       /* verilator unroll_disable */
-      hold_target = round % 4;
+      hold_target = round;
       ready_mode = READY_HOLD;
       waited = 0;
       while (ready_mode == READY_HOLD && waited < 3000) begin

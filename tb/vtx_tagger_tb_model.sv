@@ -30,8 +30,8 @@ package vtx_tagger_tb_model;
     int          gap;
   } vertex_beat_t;
 
-  // Six counters in register order, EVENTS in the low word, then PROTOCOL_ERRORS counted one advance late
-  typedef logic [223:0] counters_t;
+  // Six counters in register order, EVENTS in the low word
+  typedef logic [191:0] counters_t;
 
   function automatic longint saturate12(longint value);
     if (value > 2047)
