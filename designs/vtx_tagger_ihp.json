@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
