@@ -1,8 +1,7 @@
 # Scan chain hops between clk and pclk
 
-# Collect the scan data pins of each clock's registers, and the chain outputs,
-# which the scan port constraints time on clk
-set scan_capture(clk) [concat [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "name == $scan_data_pin"] [get_ports scan_out*]]
+# Collect the scan data pins of each clock's registers
+set scan_capture(clk) [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "name == $scan_data_pin"]
 set scan_capture(pclk) [get_pins -quiet -of_objects [all_registers -clock pclk -cells] -filter "name == $scan_data_pin"]
 
 foreach {launch capture} {clk pclk pclk clk} {
