@@ -33,13 +33,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "Both resets are asynchronous at the port, and each is sampled by its own vtx_reset_sync."
 
-# the tester holds both resets inactive while the chains shift
-[[crossing]]
-scheme = "static"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "The tester holds both resets inactive through shift, when every flop takes its scan input."
-
 # four-phase handshake levels and the core reset seen by the bridge
 [[crossing]]
 scheme = "synchroniser"
@@ -57,3 +50,9 @@ reason = "The bridge loads the access with the rising request, and the core load
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "The slave ignores the byte lanes of paddr, and no register has bits above 15."
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "A chain that passes from one clock to the other does so through a lockup latch, which holds the data for half a cycle against the skew between the trees."
