@@ -18,7 +18,9 @@ module vtx_counters (
 
   localparam int COUNTERS = 6;
 
-  logic [31:0] increment [COUNTERS];
+  localparam int SEGMENTS = 4;
+
+  logic [7:0]  increment [COUNTERS];
   logic [31:0] count [COUNTERS];
   logic [31:0] held [1:COUNTERS-1];
   logic        count_clk [COUNTERS];
@@ -26,21 +28,46 @@ module vtx_counters (
   logic        snapshot_enable;
 
   // Widen the increments
-  assign increment[0] = {31'd0, inc_events};
-  assign increment[1] = {30'd0, inc_showers};
-  assign increment[2] = {30'd0, inc_untagged};
-  assign increment[3] = {31'd0, inc_lists};
-  assign increment[4] = {31'd0, inc_dropped};
-  assign increment[5] = {29'd0, inc_protocol};
+  assign increment[0] = {7'd0, inc_events};
+  assign increment[1] = {6'd0, inc_showers};
+  assign increment[2] = {6'd0, inc_untagged};
+  assign increment[3] = {7'd0, inc_lists};
+  assign increment[4] = {7'd0, inc_dropped};
+  assign increment[5] = {5'd0, inc_protocol};
 
   assign snapshot_enable = snapshot | core_reset;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    logic [31:0] value;
-    logic        count_enable;
+    logic [31:0]         value;
+    logic [31:0]         next_value;
+    logic [8:0]          low_sum;
+    logic [SEGMENTS-2:1] all_ones;
+    logic [SEGMENTS-1:1] carry;
+    logic                count_enable;
 
     // Count, clear wins over an increment
-    assign count_enable = (increment[i] != 32'd0) | clear | core_reset;
+    assign count_enable = (increment[i] != 8'd0) | clear | core_reset;
+
+    // Add the increment to the low byte
+    assign low_sum = {1'b0, value[7:0]} + {1'b0, increment[i]};
+    assign next_value[7:0] = low_sum[7:0];
+
+    // Carry-select the upper bytes, so the carry chain is one byte long and
+    // each byte's increment is formed from the register alone
+    assign carry[1] = low_sum[8];
+    for (genvar s = 1; s < SEGMENTS; s++) begin : g_segment
+      logic [7:0] segment;
+      logic [7:0] incremented;
+
+      assign segment = value[8*s +: 8];
+      assign incremented = segment + 8'd1;
+      assign next_value[8*s +: 8] = carry[s] ? incremented : segment;
+
+      if (s + 1 < SEGMENTS) begin : g_carry
+        assign all_ones[s] = &segment;
+        assign carry[s+1] = carry[s] & all_ones[s];
+      end
+    end
 
     vtx_clock_gate u_count_gate (
       .clk         (clk),
@@ -53,7 +80,7 @@ module vtx_counters (
       if (core_reset || clear) begin
         value <= 32'd0;
       end else begin
-        value <= value + increment[i];
+        value <= next_value;
       end
     end
 
