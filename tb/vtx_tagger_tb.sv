@@ -783,7 +783,7 @@ module vtx_tagger_tb;
     if (m_tag_valid && advance) begin
       beats_checked = beats_checked + 1;
       output_in_event = !m_tag_last;
-      if (beats_checked % 500 == 0)
+      if (beats_checked % 1000 == 0)
         $display("cycle %0d: %0d output beats checked", cycle, beats_checked);
     end
 
@@ -2026,6 +2026,42 @@ module vtx_tagger_tb;
       push_showers_at(targets_z, targets_t, 1'b1);
     end
     drain(4000);
+
+    // Counters past their low bits, read where bit 9 and then bit 10 are set
+    ready_mode = READY_HIGH;
+    for (int round = 0; round < 2; round++) begin
+      /* verilator unroll_disable */
+      $display("lists: a %0d-beat list, 600 partial records and %0d one-beat events", round == 0 ? 700 : 500,
+               round == 0 ? 0 : 600);
+      for (int b = 0; b < (round == 0 ? 700 : 500); b++) begin
+        /* verilator unroll_disable */
+        push_vertex({random32(), random32(), random32()}, 12'hFFF, b == (round == 0 ? 699 : 499));
+      end
+      push_vertex({random32(), random32(), random32()}, 12'hFFF, 1'b1);
+      generated_lists = generated_lists + 2;
+      targets_z = '{0, 10, -10};
+      targets_t = '{0, -10, 10};
+      push_showers_at(targets_z, targets_t, 1'b1);
+      for (int b = 0; b < 200; b++) begin
+        /* verilator unroll_disable */
+        push_shower({random32(), random32(), random32(), random32(), random32(), random32()}, 24'h0F_3C_F0, b == 199);
+      end
+      if (round > 0)
+        queue_traffic(600, 1, 1, 1, 1, 0, 0);
+      drain(20000);
+      read_counters();
+    end
+
+    // One event whose untagged count passes 65535
+    $display("lists: an event of 21846 beats with every record untagged");
+    push_vertex({random32(), random32(), random32()}, 12'h000, 1'b1);
+    generated_lists = generated_lists + 1;
+    showers = {shower_at(3000, 2000, 1), shower_at(-3000, -2000, 2), shower_at(0, 0, 3)};
+    for (int b = 0; b < 21846; b++) begin
+      /* verilator unroll_disable */
+      push_shower(showers, 24'hFFFFFF, b == 21845);
+    end
+    drain(30000);
 
     // Counters with the pipeline frozen
     $display("lists: counters");
