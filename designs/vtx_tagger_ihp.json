@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -181,7 +181,6 @@ module vtx_tagger_tb;
   int gap_longest = 4;
   int current_phase = 0;
   bit sources_restart = 1'b1;
-  int partial_registered = 0;
 
   int ready_mode = READY_HIGH;
   logic [7:0] ready_pattern = 8'h01;
@@ -229,6 +228,7 @@ module vtx_tagger_tb;
   tag_beat_t stage [9];
   bit stage_valid [9];
   bit loaded_since_reset = 1'b0;
+  int partial_registered = 0;
   bit output_in_event = 1'b0;
   int beats_accepted = 0;
   int beats_checked = 0;
