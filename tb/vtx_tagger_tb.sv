@@ -2052,15 +2052,21 @@ module vtx_tagger_tb;
       read_counters();
     end
 
-    // One event whose untagged count passes 65535
-    $display("lists: an event of 21846 beats with every record untagged");
+    // One event whose untagged count passes 65535, while a list of partly kept entries takes PROTOCOL_ERRORS past
+    // 65535 on the other stream
+    $display("lists: an event of 21846 untagged beats beside a list of 16385 beats of partly kept entries");
     push_vertex({random32(), random32(), random32()}, 12'h000, 1'b1);
-    generated_lists = generated_lists + 1;
+    for (int b = 0; b < 16385; b++) begin
+      /* verilator unroll_disable */
+      push_vertex({random32(), random32(), random32()}, 12'h249, b == 16384);
+    end
+    generated_lists = generated_lists + 2;
     showers = {shower_at(3000, 2000, 1), shower_at(-3000, -2000, 2), shower_at(0, 0, 3)};
     for (int b = 0; b < 21846; b++) begin
       /* verilator unroll_disable */
       push_shower(showers, 24'hFFFFFF, b == 21845);
     end
+    push_shower(showers, 24'hFFFFFF, 1'b1);
     drain(30000);
 
     // Counters with the pipeline frozen
@@ -2299,7 +2305,11 @@ module vtx_tagger_tb;
     ready_percent = 80;
     shower_gap_percent = 10;
     vertex_gap_percent = 10;
-    queue_traffic(60, 2, 8, 2, 12, 5, 5);
+    shower_partial_percent = 3;
+    vertex_partial_percent = 3;
+    queue_traffic(60, 2, 10, 2, 12, 5, 5);
+    shower_partial_percent = 0;
+    vertex_partial_percent = 0;
     for (int i = 16; i < 32; i++) begin
       /* verilator unroll_disable */
       write_table(i, i);
