@@ -28,10 +28,12 @@ set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk] -to $core
 set_false_path -hold -from [get_clocks clk] -to $core_reset_seen_first
 
 # Address, write flag and write data load on the pclk edge that raises the
-# request, and stay unchanged until the acknowledge returns. The core uses them
-# two clk edges after the request reaches its first flop at the earliest, so
-# one clk period bounds them with a period to spare.
-set_max_delay $core_period -ignore_clock_latency -from $held_access -to [get_clocks clk]
+# request, and stay unchanged until the acknowledge returns. The first
+# synchronizer flop takes the request at the first clk edge after that pclk
+# edge at the earliest, the second flop one edge later, and the strobe loads a
+# register on the edge after that. Two clk periods therefore bound them, which
+# the read multiplexer of the path-length table and counters needs on IHP.
+set_max_delay [expr {2.0 * $core_period}] -ignore_clock_latency -from $held_access -to [get_clocks clk]
 # The core samples the held access only once the request has crossed, so it has no hold check
 set_false_path -hold -from $held_access -to [get_clocks clk]
 

@@ -53,15 +53,20 @@ module vtx_counters (
     assign next_value[7:0] = low_sum[7:0];
 
     // Carry-select the upper bytes, so the carry chain is one byte long and
-    // each byte's increment is formed from the register alone
+    // each byte's increment is formed from the register alone. The increment
+    // is written as toggles rather than an add, because synthesis turns a
+    // selected add back into one 32-bit ripple adder.
     assign carry[1] = low_sum[8];
     for (genvar s = 1; s < SEGMENTS; s++) begin : g_segment
       logic [7:0] segment;
-      logic [7:0] incremented;
+      logic [7:0] toggle;
 
       assign segment = value[8*s +: 8];
-      assign incremented = segment + 8'd1;
-      assign next_value[8*s +: 8] = carry[s] ? incremented : segment;
+      assign toggle[0] = carry[s];
+      for (genvar b = 1; b < 8; b++) begin : g_toggle
+        assign toggle[b] = carry[s] & (&segment[b-1:0]);
+      end
+      assign next_value[8*s +: 8] = segment ^ toggle;
 
       if (s + 1 < SEGMENTS) begin : g_carry
         assign all_ones[s] = &segment;

@@ -1,6 +1,8 @@
 // Shower extrapolation lane
 
-module vtx_lane (
+module vtx_lane #(
+  parameter int COPIES = 4
+) (
   input  logic         clk,
   input  logic         core_reset,
   input  logic         scan_en,
@@ -13,7 +15,9 @@ module vtx_lane (
   output logic [11:0]  z0,
   output logic [11:0]  t0,
   output logic         z0_saturated,
-  output logic         t0_saturated
+  output logic         t0_saturated,
+  output logic [COPIES*12-1:0] match_z0,
+  output logic [COPIES*12-1:0] match_t0
 );
 
   // Saturate to 12 bits and flag a clipped value
@@ -242,6 +246,26 @@ module vtx_lane (
     .d       (stage5_next),
     .q       (stage5)
   );
+
+  // Copy z0 and t0 for the match array, each copy driving a quarter of the
+  // vertex rows. Each copy has clock gates of its own, so synthesis keeps the
+  // copies apart instead of merging them into one heavily loaded register.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic [23:0] copy;
+
+    vtx_gated_register #(
+      .WIDTH (24)
+    ) u_copy (
+      .clk     (clk),
+      .enable  (stage_enable),
+      .scan_en (scan_en),
+      .d       ({stage5_next.t0[11:0], stage5_next.z0[11:0]}),
+      .q       (copy)
+    );
+
+    assign match_z0[12*c +: 12] = copy[11:0];
+    assign match_t0[12*c +: 12] = copy[23:12];
+  end
 
   assign cluster = stage5.cluster;
   assign present = stage5.present;

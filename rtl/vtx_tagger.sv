@@ -76,8 +76,12 @@ module vtx_tagger #(
 
   logic [8:0]            lane_cluster [LANES];
   logic [LANES-1:0]      lane_present;
+  localparam int COPIES = 4;
+
   logic [LANES*12-1:0]   lane_z0;
   logic [LANES*12-1:0]   lane_t0;
+  logic [LANES*12-1:0]   copy_z0 [COPIES];
+  logic [LANES*12-1:0]   copy_t0 [COPIES];
   logic [LANES-1:0]      lane_z0_saturated;
   logic [LANES-1:0]      lane_t0_saturated;
 
@@ -189,7 +193,12 @@ module vtx_tagger #(
 
   // Lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    vtx_lane u_lane (
+    logic [COPIES*12-1:0] match_z0;
+    logic [COPIES*12-1:0] match_t0;
+
+    vtx_lane #(
+      .COPIES (COPIES)
+    ) u_lane (
       .clk            (clk),
       .core_reset     (core_reset),
       .scan_en        (scan_en),
@@ -202,8 +211,16 @@ module vtx_tagger #(
       .z0             (lane_z0[12*l +: 12]),
       .t0             (lane_t0[12*l +: 12]),
       .z0_saturated   (lane_z0_saturated[l]),
-      .t0_saturated   (lane_t0_saturated[l])
+      .t0_saturated   (lane_t0_saturated[l]),
+      .match_z0       (match_z0),
+      .match_t0       (match_t0)
     );
+
+    // Gather each copy of every lane for its quarter of the rows
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      assign copy_z0[c][12*l +: 12] = match_z0[12*c +: 12];
+      assign copy_t0[c][12*l +: 12] = match_t0[12*c +: 12];
+    end
   end
 
   // Vertex input and list queue
@@ -272,8 +289,8 @@ module vtx_tagger #(
       .fill_clear  (row_clear[3*(v/4) +: 3]),
       .copy_enable (copy_enable),
       .copy_slot   (copy_slot),
-      .lane_z0     (lane_z0),
-      .lane_t0     (lane_t0),
+      .lane_z0     (copy_z0[v*COPIES/VERTICES]),
+      .lane_t0     (copy_t0[v*COPIES/VERTICES]),
       .match       (row_match[v])
     );
   end
