@@ -108,6 +108,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set lockups 0
   set inversions 0
   set end ""
+  set last ""
   set problem ""
   while {$problem eq "" && $end eq ""} {
     if {[llength $found] != 1} {
@@ -134,6 +135,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
           break
         }
         set visited([$object getName]) $chain
+        set last [$object getName]
         incr flops
         foreach output [$object getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -148,7 +150,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set problem "ends at scan_out\[$end\]"
   }
   if {$problem eq ""} {
-    puts "PASS chain $chain: $flops flops, $lockups lockup latches, $inversions inversions, scan_in\[$chain\] to scan_out\[$chain\]"
+    puts "PASS chain $chain: $flops flops, $lockups lockup latches, $inversions inversions, scan_in\[$chain\] to scan_out\[$chain\], last flop $last"
   } else {
     puts "FAIL chain $chain: $problem"
   }
