@@ -52,6 +52,7 @@ for kit in "${kits[@]}"; do
   esac
   database=${2:-build/vtx_tagger_$kit/results/$platform/vtx_tagger/base/3_place.odb}
   out=build/verif/scan_shift/${kit}_$(basename "$database" .odb)
+  rm -rf $out
   mkdir -p $out
   echo "== $kit: $database"
 
