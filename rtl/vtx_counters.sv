@@ -18,7 +18,7 @@ module vtx_counters (
 
   localparam int COUNTERS = 6;
 
-  localparam int SEGMENTS = 4;
+  localparam int SEGMENTS = 8;
 
   logic [7:0]  increment [COUNTERS];
   logic [31:0] count [COUNTERS];
@@ -40,37 +40,42 @@ module vtx_counters (
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [31:0]         value;
     logic [31:0]         next_value;
-    logic [8:0]          low_sum;
-    logic [SEGMENTS-2:1] all_ones;
+    logic [4:0]          low_sum;
+    logic [SEGMENTS-2:1] segment_ones;
+    logic [SEGMENTS-2:1] next_segment_ones;
     logic [SEGMENTS-1:1] carry;
     logic                count_enable;
+    logic                flag_clk;
 
     // Count, clear wins over an increment
     assign count_enable = (increment[i] != 8'd0) | clear | core_reset;
 
-    // Add the increment to the low byte
-    assign low_sum = {1'b0, value[7:0]} + {1'b0, increment[i]};
-    assign next_value[7:0] = low_sum[7:0];
+    // Add the increment, at most 7, to the low nibble
+    assign low_sum = {1'b0, value[3:0]} + {1'b0, increment[i][3:0]};
+    assign next_value[3:0] = low_sum[3:0];
 
-    // Carry-select the upper bytes, so the carry chain is one byte long and
-    // each byte's increment is formed from the register alone. The increment
-    // is written as toggles rather than an add, because synthesis turns a
-    // selected add back into one 32-bit ripple adder.
-    assign carry[1] = low_sum[8];
+    // Carry into each upper nibble from registered all-ones flags of the
+    // nibbles below it. The flags are registers, so synthesis cannot fold the
+    // carry back into a 28-bit ripple chain, as it did with a plain add and
+    // with a combinational carry-select alike.
     for (genvar s = 1; s < SEGMENTS; s++) begin : g_segment
-      logic [7:0] segment;
-      logic [7:0] toggle;
+      logic [3:0] segment;
+      logic [3:0] toggle;
 
-      assign segment = value[8*s +: 8];
+      assign segment = value[4*s +: 4];
+      if (s == 1) begin : g_first
+        assign carry[s] = low_sum[4];
+      end else begin : g_upper
+        assign carry[s] = low_sum[4] & (&segment_ones[s-1:1]);
+      end
       assign toggle[0] = carry[s];
-      for (genvar b = 1; b < 8; b++) begin : g_toggle
+      for (genvar b = 1; b < 4; b++) begin : g_toggle
         assign toggle[b] = carry[s] & (&segment[b-1:0]);
       end
-      assign next_value[8*s +: 8] = segment ^ toggle;
+      assign next_value[4*s +: 4] = segment ^ toggle;
 
-      if (s + 1 < SEGMENTS) begin : g_carry
-        assign all_ones[s] = &segment;
-        assign carry[s+1] = carry[s] & all_ones[s];
+      if (s < SEGMENTS - 1) begin : g_flag
+        assign next_segment_ones[s] = &next_value[4*s +: 4];
       end
     end
 
@@ -86,6 +91,22 @@ module vtx_counters (
         value <= 32'd0;
       end else begin
         value <= next_value;
+      end
+    end
+
+    // Keep the all-ones flags with the count
+    vtx_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      if (core_reset || clear) begin
+        segment_ones <= '0;
+      end else begin
+        segment_ones <= next_segment_ones;
       end
     end
 
