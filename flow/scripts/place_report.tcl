@@ -1,5 +1,9 @@
 # Placed timing
 
+# Read the constraints again. ORFS wrote its copy before the chains were
+# stitched, so it lacks the bounds on the hops between clocks.
+read_sdc $::env(FUNC_SDC_FILE)
+
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
 set unit "[sta::unit_scale_abbreviation time][sta::unit_suffix time]"
 set worst [format "%.3f %s" [worst_slack -max -corner slow] $unit]

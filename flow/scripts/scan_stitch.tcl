@@ -29,16 +29,21 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 utl::info FLW 921 "Scan stitch: $flop_count flops in $chain_count chains."
 
-# Rank clocks by flop count, so that a chain takes the larger clock first and
-# changes clock at most once
+# Find the clock with the most flops. The scan ports are timed on it, so every
+# chain starts and ends on its flops.
 set clock_sizes {}
 foreach flop $flops {
   dict incr clock_sizes [dict get $flop clock]
 }
-set clock_order [dict keys [lsort -integer -decreasing -stride 2 -index 1 $clock_sizes]]
+set main_clock [lindex [lsort -integer -decreasing -stride 2 -index 1 $clock_sizes] 0]
+
+# Order flops by one coordinate
+proc by {axis order flops} {
+  lsort -integer -$order -command [list apply {{axis a b} {expr {[dict get $a $axis] - [dict get $b $axis]}}} $axis] $flops
+}
 
 # Cut the core into one stripe a chain, west to east, with equal flop counts
-set flops [lsort -integer -command {apply {{a b} {expr {[dict get $a x] - [dict get $b x]}}}} $flops]
+set flops [by x increasing $flops]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -46,22 +51,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set stripe [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # Run down the stripe's west half and back up its east half, one clock
-  # after the other
-  set order {}
-  foreach clock $clock_order {
+  # Run down the stripe's west half and back up its east half, with the flops
+  # of the other clocks at the bottom of the turn
+  set main {}
+  set others {}
+  foreach flop $stripe {
+    if {[dict get $flop clock] eq $main_clock} {
+      lappend main $flop
+    } else {
+      lappend others $flop
+    }
+  }
+  set half [expr {[llength $main] / 2}]
+  set order [by y decreasing [lrange $main 0 [expr {$half - 1}]]]
+  foreach clock [dict keys $clock_sizes] {
     set members {}
-    foreach flop $stripe {
+    foreach flop $others {
       if {[dict get $flop clock] eq $clock} {
         lappend members $flop
       }
     }
-    set half [expr {[llength $members] / 2}]
-    set west [lrange $members 0 [expr {$half - 1}]]
-    set east [lrange $members $half end]
-    lappend order {*}[lsort -integer -decreasing -command {apply {{a b} {expr {[dict get $a y] - [dict get $b y]}}}} $west]
-    lappend order {*}[lsort -integer -increasing -command {apply {{a b} {expr {[dict get $a y] - [dict get $b y]}}}} $east]
+    lappend order {*}[by x increasing $members]
   }
+  lappend order {*}[by y increasing [lrange $main $half end]]
 
   # End no chain on a crossing capture: swap the last flop with the nearest
   # earlier one of the same clock that is not one
@@ -144,6 +156,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Drive the scan output port from the last flop through a buffer, in place
   # of the tie cell that held it low
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {[llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] > 1} {
+    utl::error FLW 924 "scan_out\[$chain\] shares its net with other pins."
+  }
   set tie [net_driver $port_net]
   if {$tie ne ""} {
     odb::dbInst_destroy [$tie getInst]
