@@ -79,7 +79,7 @@ $(call work,$1)/constraints_func.sdc: FORCE
 	$$(update_if_changed)
 
 # Stages, each from the database of the one before
-$(call results,$1)/1_2_yosys.v: $(call stamps,$1)/yosys.sum
+$(call results,$1)/1_2_yosys.v: $(call stamps,$1)/yosys.sum $(call work,$1)/constraints_func.sdc
 	@echo "== $1: synthesis"
 	$(call orfs,$1) do-yosys-canonicalize do-yosys
 
@@ -129,3 +129,8 @@ place-all:
 	$(MAKE) -j2 place-asap7 place-ihp
 
 check-placed: check-asap7 check-ihp
+
+# Project test: model, bench and mutants, placement, early sign-off and checks
+.PHONY: test
+test:
+	scripts/test.sh

@@ -22,9 +22,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
-# longest crossing bound of either mode, one shift period
+# longest crossing bound of either mode, two shift periods on the held APB access
 [timing]
-max_delay_ns = 40.0
+max_delay_ns = 80.0
 
 # raw resets, each into its own two-flop synchronizer
 [[crossing]]
