@@ -190,8 +190,10 @@ Floorplan
      - ``clk`` at the northeast corner, ``rst_n``, scan
 
 Pins are placed by script in record and bit order. Signals route on M1 to M6
-(ASAP7) or Metal1 to Metal5 (IHP). The power grid uses M6 and M7 straps with
-pins on M7 (ASAP7), or TopMetal1 straps with pins (IHP). M8 and M9, and
+(ASAP7) or Metal1 to Metal5 (IHP). On ASAP7 the power grid is an M6 ring with M7
+straps that carry the pins, because M6 straps across the core leave no room
+for the rails' via stacks (PDN-0179). On IHP it is TopMetal1 straps with
+pins. M8 and M9, and
 TopMetal2, are left to the chip.
 
 The outline is a rectangle 1.2 tall to 1 wide at 58% utilization. It is fixed
@@ -294,6 +296,33 @@ LANES equals the records per beat, so requirements 1, 5 and 7 fix it at 3.
      - 9,200
      - 49,000
 
-The requirements estimate 46,000 cells on ASAP7 and 30,000 on IHP. The counts
-measured at the first synthesis of both kits are recorded in the runs record
-(First synthesis).
+The requirements estimate 46,000 cells on ASAP7 and 30,000 on IHP. The first
+synthesis of both kits (runs record, First synthesis) gave 42,036 cells on
+ASAP7, close to the estimate once the clock tree and repair are added, and
+44,483 logic cells on IHP, 48% over its estimate. IHP has no cell like
+ASAP7's OA222 or majority gate, so the same logic takes about 35,000 gates and
+inverters where ASAP7 takes 29,000.
+
+The planned size is therefore corrected as follows. Both kits hold 9,423 flops
+after the timing changes of the first placements (copies of z0 and t0 for the
+match array and the counters' carry flags).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP
+   * - Cells at synthesis, without synthesis buffers
+     - 42,000
+     - 45,000
+   * - Cells placed, with taps, reset ties and repair buffers
+     - 43,000
+     - 54,000
+   * - Cells after the clock tree and hold repair (estimate)
+     - 46,000
+     - 60,000
+
+On IHP a flop's unused reset pin needs a tie cell. The flow shares each tie
+among up to eight neighbouring flops, which keeps about 1,200 ties in place of
+9,400.

@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup slack at
+the slow corner with ideal clocks after detailed placement, both corners
+loaded, 5% derates and the setup uncertainty in. Hold is not judged before the
+clock tree. Overflow is from a global route of the placed database. Area is
+standard-cell area after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Kit
+     - Stage
+     - WNS
+     - TNS
+     - Overflow
+     - Utilization
+     - Area
+     - Cells
+   * - P1
+     - 4ec00fe
+     - ASAP7
+     - placed
+     - +57.6 ps
+     - 0
+     - 0
+     - 58.4%
+     - 
+     - 42,036 at synthesis
+   * - P1
+     - 4ec00fe
+     - IHP
+     - placed
+     - -1.383 ns
+     - -353.4 ns
+     - 0
+     - 
+     - 
+     - 55,441 at synthesis
+   * - P2
+     - 81b2890
+     - IHP
+     - placed
+     - -1.804 ns
+     - -469.9 ns
+     - 
+     - 
+     - 
+     - 
+   * - P3
+     - 597f833
+     - IHP
+     - placed
+     - -2.075 ns
+     - -163.7 ns
+     - 
+     - 
+     - 
+     - 
+   * - P4
+     - 07d4038
+     - ASAP7
+     - placed
+     - +35.2 ps
+     - 0
+     - 0
+     - 58.1%
+     - 7,026 um2
+     - 42,771
+   * - P4
+     - 07d4038
+     - IHP
+     - placed
+     - -1.101 ns
+     - -121.2 ns
+     - 0
+     - 57.7%
+     - 988,197 um2
+     - 53,816
+   * - P4-R
+     - 07d4038
+     - IHP
+     - P4 with setup repair
+     - -0.48 ns
+     - -5.3 ns
+     - 
+     - 
+     - 
+     - 
+   * - P4-S
+     - 07d4038
+     - IHP
+     - placed, ABC speed script
+     - -1.165 ns
+     - -127.0 ns
+     - 
+     - 46%
+     - 1,026,196 um2
+     - 88,063 at synthesis
+
+Empty cells were not measured in that run. The synthesis counts are recorded
+in First synthesis. Run records follow.
+
+.. toctree::
+
+   synthesis
+   placement
+   ihp_placed_timing
