@@ -4,6 +4,7 @@ module vtx_counters (
   input  logic        clk,
   input  logic        core_reset,
   input  logic        scan_en,
+  input  logic        advance,
   input  logic        inc_events,
   input  logic [1:0]  inc_showers,
   input  logic [1:0]  inc_untagged,
@@ -48,7 +49,7 @@ module vtx_counters (
     logic                flag_clk;
 
     // Count, clear wins over an increment
-    assign count_enable = (increment[i] != 8'd0) | clear | core_reset;
+    assign count_enable = (advance & (increment[i] != 8'd0)) | clear | core_reset;
 
     // Add the increment, at most 7, to the low nibble
     assign low_sum = {1'b0, value[3:0]} + {1'b0, increment[i][3:0]};

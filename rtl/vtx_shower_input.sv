@@ -124,6 +124,6 @@ module vtx_shower_input #(
   assign stage5_last = flag_last[5];
 
   // Count partly kept records once, as the beat leaves the register
-  assign protocol_errors = (advance && flag_valid[0]) ? beat.errors : '0;
+  assign protocol_errors = flag_valid[0] ? beat.errors : '0;
 
 endmodule

@@ -42,6 +42,10 @@ module vtx_tag_encoder (
   logic [31:0] lowest;
   logic [4:0]  index;
   logic [5:0]  count;
+  logic [1:0]  pair_count [16];
+  logic [2:0]  quad_count [8];
+  logic [3:0]  octet_count [4];
+  logic [4:0]  half_count [2];
   logic        none;
 
   assign stage_enable = advance | core_reset;
@@ -83,13 +87,25 @@ module vtx_tag_encoder (
     end
   end
 
-  // Count the matches
-  always_comb begin
-    count = 6'd0;
-    for (int v = 0; v < 32; v++) begin
-      count = count + 6'(stage6.match[v]);
-    end
+  // Count the matches in a tree of pairwise sums, so the count is five
+  // small adds deep rather than a chain of 32
+  for (genvar p = 0; p < 16; p++) begin : g_pair
+    assign pair_count[p] = 2'(stage6.match[2*p]) + 2'(stage6.match[2*p+1]);
   end
+
+  for (genvar q = 0; q < 8; q++) begin : g_quad
+    assign quad_count[q] = 3'(pair_count[2*q]) + 3'(pair_count[2*q+1]);
+  end
+
+  for (genvar o = 0; o < 4; o++) begin : g_octet
+    assign octet_count[o] = 4'(quad_count[2*o]) + 4'(quad_count[2*o+1]);
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half_count[h] = 5'(octet_count[2*h]) + 5'(octet_count[2*h+1]);
+  end
+
+  assign count = 6'(half_count[0]) + 6'(half_count[1]);
 
   assign none = stage6.match == 32'd0;
 

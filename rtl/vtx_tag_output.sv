@@ -30,8 +30,13 @@ module vtx_tag_output #(
   logic                  stage7_valid;
   logic                  stage7_start;
   logic                  stage7_last;
-  logic [16:0]           untagged_sum;
+  logic [4:0]            untagged_low;
+  logic [15:0]           untagged_sum;
   logic [15:0]           untagged_next;
+  logic [3:1]            untagged_carry;
+  logic                  untagged_full;
+  logic [3:1]            untagged_ones;
+  logic [3:1]            next_untagged_ones;
   logic [COUNT_BITS-1:0] tags_untagged;
   logic [COUNT_BITS-1:0] tags_counted;
 
@@ -78,8 +83,39 @@ module vtx_tag_output #(
   // Accumulate untagged showers in the output register, restarting at the
   // first beat of an event. Its gate opens only for valid beats, so the count
   // holds through bubbles.
-  assign untagged_sum = (stage7_start ? 17'd0 : 17'(m_tag_untagged)) + 17'(tags_untagged);
-  assign untagged_next = untagged_sum[16] ? 16'hffff : untagged_sum[15:0];
+  // The add reaches the upper nibbles through registered all-ones flags, so
+  // no carry chain is longer than the low nibble's add.
+  assign untagged_low = {1'b0, m_tag_untagged[3:0]} + 5'(tags_untagged);
+  assign untagged_carry[1] = untagged_low[4];
+  assign untagged_carry[2] = untagged_low[4] & untagged_ones[1];
+  assign untagged_carry[3] = untagged_low[4] & untagged_ones[1] & untagged_ones[2];
+  assign untagged_full = untagged_carry[3] & untagged_ones[3];
+
+  for (genvar n = 1; n < 4; n++) begin : g_nibble
+    logic [3:0] nibble;
+    logic [3:0] toggle;
+
+    assign nibble = m_tag_untagged[4*n +: 4];
+    assign toggle[0] = untagged_carry[n];
+    for (genvar b = 1; b < 4; b++) begin : g_toggle
+      assign toggle[b] = untagged_carry[n] & (&nibble[b-1:0]);
+    end
+    assign untagged_sum[4*n +: 4] = nibble ^ toggle;
+    assign next_untagged_ones[n] = &untagged_next[4*n +: 4];
+  end
+
+  assign untagged_sum[3:0] = untagged_low[3:0];
+
+  // Restart at an event's first beat, saturate at 65535
+  always_comb begin
+    if (stage7_start) begin
+      untagged_next = 16'(tags_untagged);
+    end else if (untagged_full) begin
+      untagged_next = 16'hffff;
+    end else begin
+      untagged_next = untagged_sum;
+    end
+  end
 
   vtx_gated_register #(
     .WIDTH (16)
@@ -89,6 +125,17 @@ module vtx_tag_output #(
     .scan_en (scan_en),
     .d       (untagged_next),
     .q       (m_tag_untagged)
+  );
+
+  // Keep the all-ones flags of the upper nibbles with the count
+  vtx_gated_register #(
+    .WIDTH (3)
+  ) u_untagged_ones (
+    .clk     (clk),
+    .enable  ((advance & stage7_valid) | core_reset),
+    .scan_en (scan_en),
+    .d       (next_untagged_ones),
+    .q       (untagged_ones)
   );
 
   always_ff @(posedge clk) begin

@@ -148,6 +148,7 @@ module vtx_tagger #(
     .clk          (clk),
     .core_reset   (core_reset),
     .scan_en      (scan_en),
+    .advance      (advance),
     .req_async    (req),
     .req_addr     (req_addr),
     .req_write    (req_write),

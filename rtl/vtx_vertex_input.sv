@@ -116,6 +116,6 @@ module vtx_vertex_input (
   end
 
   // Count partly kept entries once, as the beat leaves the register
-  assign protocol_errors = (advance && fill_beat_valid) ? beat.errors : 3'd0;
+  assign protocol_errors = fill_beat_valid ? beat.errors : 3'd0;
 
 endmodule
