@@ -1186,7 +1186,7 @@ module vtx_tagger_tb;
     fail($sformatf("APB write of %s still ended with pslverr long after the core reset", register_name(address)));
   endtask
 
-  // Timing helpers
+  // Timing tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
