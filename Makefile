@@ -69,7 +69,7 @@ $(call stamps,$1)/floorplan.sum: FORCE
 
 $(call stamps,$1)/place.sum: FORCE
 	@mkdir -p $$(@D)
-	@$$(call digest,flow/$1/config.mk flow/scripts/scan_query.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl $(wildcard flow/$1/*.tcl)) > $$@.new
+	@$$(call digest,flow/$1/config.mk flow/scripts/scan_query.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/place_repair.tcl $(wildcard flow/$1/*.tcl)) > $$@.new
 	$$(update_if_changed)
 
 # Point the flow at the repository's constraints

@@ -54,7 +54,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY         = 0.68
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_KIT_DIR)/ties.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/place_repair.tcl
 
 # ORFS unsets SDC_FILE after synthesis, and the placed timing report reads
 # the constraints again
