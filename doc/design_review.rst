@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that such a case showed, with the change made and the test or run that covers
 it. A later review of the plan added the rows R2-1 to R2-3. The last column
-names testbench runs by their plusargs and flow runs by their record in runs/.
+names testbench runs by their plusargs and flow runs by their name in the runs
+table. Every testbench run named here passes on the RTL of both levels (CI).
 
 .. list-table::
    :header-rows: 1
@@ -90,14 +91,15 @@ names testbench runs by their plusargs and flow runs by their record in runs/.
      - serious
      - The centre is arranged by vertex row, so only the four-entry fill bus
        runs its height.
-     - Global-route overflow and congestion map at the first placement of
-       both kits (runs record)
+     - Global-route overflow and congestion map at placement of both kits:
+       no overflow in run P4 (ASAP7 M2 43%, IHP Metal2 58% used)
    * - DR-11
      - At 58%, the first outline holds less cell area than the cells need.
      - serious
      - The outline is sized from the measured scan-netlist area with each
        kit's growth.
-     - Utilization at placement of both kits (runs record)
+     - The placed-design check's utilization at placement: 58.1% (ASAP7) and
+       57.7% (IHP) in run P4. After routing: not run yet
    * - R2-1
      - After a core reset the window and table are zero. Three lists fill the
        queue before software can restore them, and keep zero-width bounds.
