@@ -101,6 +101,27 @@ standard-cell area after detailed placement.
      - 1,026,196 um2
      - 88,063 at synthesis
 
+   * - P5
+     - bfddaa1
+     - ASAP7
+     - placed, setup repair
+     - +71.0 ps
+     - 0
+     - 0
+     - 58.0%
+     - 7,021 um2
+     - 42,658
+   * - P5
+     - bfddaa1
+     - IHP
+     - placed, setup repair
+     - -0.048 ns
+     - -1.4 ns
+     - 0
+     - 57.7%
+     - 992,168 um2
+     - 54,287
+
 Empty cells were not measured in that run. The synthesis counts are recorded
 in First synthesis. Run records follow.
 

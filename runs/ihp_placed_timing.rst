@@ -86,8 +86,43 @@ ABC's speed script (P4-S) gave 88,063 cells and 1,026,196 um2 of cell area,
 37% more than the area script, and no better slack (-1.165 ns), so the area
 script stays.
 
-What is open: IHP placed WNS is -1.101 ns against the specification's bound
-at this stage of 5% of the period (-0.25 ns). The next RTL changes are a
-register between the bound adders and the fill bus, a tree for the match
-count, and the untagged add in the form of the counters. Hold was not judged
-at placement.
+Run P5 took the three logic-depth paths out in the RTL (commit d883aaa): the
+match count is a tree of pairwise sums, the untagged count carries into its
+upper nibbles from registered all-ones flags like the counters, and the
+counters take ``advance`` at their clock gate rather than through the
+protocol-error sum. The placement stage now ends with a setup repair
+(``flow/scripts/place_repair.tcl``). Its first version strung 61 rebuffer
+cells along some paths, 20 in a row on the fill bus:
+
+::
+
+   Placed setup timing at the slow corner: WNS -0.453 ns, TNS -10.7 ns
+     _47415_/Y (sg13g2_nor2_2)           1.45
+     rebuffer30888/X ... rebuffer30869/X  (20 x sg13g2_buf_1)   3.76
+
+The hook now removes the rebuffer cells and sizes again without buffering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ASAP7 WNS
+     - IHP WNS
+     - IHP TNS
+   * - P4 (electrical repair only)
+     - +35.2 ps
+     - -1.101 ns
+     - -121.2 ns
+   * - P5, repair with rebuffer chains
+     - +71.0 ps
+     - -0.453 ns
+     - -10.7 ns
+   * - P5, rebuffer chains removed
+     - +71.0 ps
+     - -0.048 ns
+     - -1.4 ns
+
+IHP's worst path in P5 is still the fill bus, from the vertex beat register
+through the bound adder to the queue slots of rows 3 and 7 (-0.05 ns). Both
+kits are within the 5% of the period that this stage allows (-46 ps on ASAP7,
+-0.25 ns on IHP). Hold was not judged at placement.
