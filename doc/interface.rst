@@ -381,9 +381,10 @@ Configuration
 
 Set the window and the path-length table, then set CTRL.ENABLE. A core reset
 clears CTRL.ENABLE, so neither stream accepts a beat before the configuration
-is written again. Clearing CTRL.ENABLE stops both inputs at the next beat
-boundary of each stream's handshake and changes nothing else. It is not a
-reset.
+is written again. Clearing CTRL.ENABLE takes both ``tready`` outputs low
+within two core cycles, also in the middle of an event or a list, and changes
+nothing else. It is not a reset, and both streams go on where they stopped
+once CTRL.ENABLE is set again.
 
 APB3 slave
 ----------
@@ -484,7 +485,8 @@ Counters
 The counters are 32 bits wide and wrap. Read EVENTS first: that read returns
 the EVENTS counter and, in the same core cycle, copies the other five counters
 into the snapshot. Reads of the other five counters return the snapshot, so
-all six values come from one cycle.
+all six values come from one cycle. COUNT_CLEAR clears the counters but not
+the snapshot.
 The counters advance as follows.
 
 .. list-table::
@@ -577,7 +579,9 @@ but a transfer in flight may then be carried out again after the reset and end
 without ``pslverr``.
 
 A write in flight when ``presetn`` falls may or may not take effect in the
-core.
+core. Until the APB reset acts, on the third ``pclk`` edge after ``presetn``
+falls, a transfer that was waiting for the core can still end, so ``pready``
+may rise and ``prdata`` change in those cycles.
 
 A stream port accepts a beat again from the first cycle after its reset ends,
 once advance and CTRL.ENABLE are high. An APB transfer may start in the first
