@@ -130,3 +130,4 @@ in First synthesis. Run records follow.
    synthesis
    placement
    ihp_placed_timing
+   cts_trial
