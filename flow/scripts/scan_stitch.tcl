@@ -142,11 +142,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$lockup findITerm [dict get $lockup_pins clock]] connect [[$from findITerm $clock_pin] getNet]
       if {$lockup_tie_high ne ""} {
         set tie [new_cell $block [$db findMaster [dict get $lockup_tie_high cell]] "scan_lockup_tie_${chain}_$index" [dict get $previous x] [dict get $previous y]]
-        set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$index"]
+        set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_${chain}_$index"]
         [$tie findITerm [dict get $lockup_tie_high output]] connect $tie_net
         [$lockup findITerm [dict get $lockup_tie_high input]] connect $tie_net
       }
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_$index"]
+      # Name the net apart from the latch, because a written netlist may not
+      # give a net and an instance the same name
+      set net [odb::dbNet_create $block "scan_lockup_net_${chain}_$index"]
       [$lockup findITerm [dict get $lockup_pins output]] connect $net
       incr lockups
     }
