@@ -1867,6 +1867,17 @@ module vtx_tagger_tb;
     read_counters();
   endtask
 
+  // One list of whole entries that keeps its first eight beats, and a one-beat event to claim it
+  function automatic void push_long_list(int beats);
+    $display("lists: a %0d-beat list and a one-beat event", beats);
+    for (int b = 0; b < beats; b++) begin
+      /* verilator unroll_disable */
+      push_vertex({random32(), random32(), random32()}, 12'hFFF, b == beats - 1);
+    end
+    generated_lists = generated_lists + 1;
+    push_shower({shower_at(0, 0, 1), shower_at(40, -40, 2), shower_at(-40, 40, 3)}, 24'hFFFFFF, 1'b1);
+  endfunction
+
   task automatic test_lists();
     int zs[$];
     int ts[$];
@@ -2052,6 +2063,12 @@ module vtx_tagger_tb;
       read_counters();
     end
 
+    // Take DROPPED_BEATS past 4096
+    push_long_list(3000);
+    drain(10000);
+    $display("lists: DROPPED_BEATS expected at %0d", counter_of(counters, COUNT_DROPPED));
+    read_counters();
+
     // One event whose untagged count passes 65535, while a list of partly kept entries takes PROTOCOL_ERRORS past
     // 65535 on the other stream
     $display("lists: an event of 21846 untagged beats beside a list of 16385 beats of partly kept entries");
@@ -2068,6 +2085,12 @@ module vtx_tagger_tb;
     end
     push_shower(showers, 24'hFFFFFF, 1'b1);
     drain(30000);
+
+    // Take DROPPED_BEATS past 65536
+    push_long_list(45100);
+    drain(100000);
+    $display("lists: DROPPED_BEATS expected at %0d", counter_of(counters, COUNT_DROPPED));
+    read_counters();
 
     // Counters with the pipeline frozen
     $display("lists: counters");
