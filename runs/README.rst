@@ -16,6 +16,7 @@ standard-cell area after detailed placement.
      - Stage
      - WNS
      - TNS
+     - Hold
      - Overflow
      - Utilization
      - Area
@@ -26,6 +27,7 @@ standard-cell area after detailed placement.
      - placed
      - +57.6 ps
      - 0
+     - not judged
      - 0
      - 58.4%
      - 
@@ -36,6 +38,7 @@ standard-cell area after detailed placement.
      - placed
      - -1.383 ns
      - -353.4 ns
+     - not judged
      - 0
      - 
      - 
@@ -46,6 +49,7 @@ standard-cell area after detailed placement.
      - placed
      - -1.804 ns
      - -469.9 ns
+     - not judged
      - 
      - 
      - 
@@ -56,6 +60,7 @@ standard-cell area after detailed placement.
      - placed
      - -2.075 ns
      - -163.7 ns
+     - not judged
      - 
      - 
      - 
@@ -66,6 +71,7 @@ standard-cell area after detailed placement.
      - placed
      - +35.2 ps
      - 0
+     - not judged
      - 0
      - 58.1%
      - 7,026 um2
@@ -76,6 +82,7 @@ standard-cell area after detailed placement.
      - placed
      - -1.101 ns
      - -121.2 ns
+     - not judged
      - 0
      - 57.7%
      - 988,197 um2
@@ -86,6 +93,7 @@ standard-cell area after detailed placement.
      - P4 with setup repair
      - -0.48 ns
      - -5.3 ns
+     - not judged
      - 
      - 
      - 
@@ -96,6 +104,7 @@ standard-cell area after detailed placement.
      - placed, ABC speed script
      - -1.165 ns
      - -127.0 ns
+     - not judged
      - 
      - 46%
      - 1,026,196 um2
@@ -107,6 +116,7 @@ standard-cell area after detailed placement.
      - placed, setup repair
      - +71.0 ps
      - 0
+     - not judged
      - 0
      - 58.0%
      - 7,021 um2
@@ -117,12 +127,26 @@ standard-cell area after detailed placement.
      - placed, setup repair
      - -0.048 ns
      - -1.4 ns
+     - not judged
      - 0
      - 57.7%
      - 992,168 um2
      - 54,287
 
-Empty cells were not measured in that run. The synthesis counts are recorded
+   * - C1
+     - bfddaa1
+     - ASAP7
+     - stock clock tree, stopped
+     - 
+     - 
+     - -280.3 ps
+     - 
+     - 
+     - 
+     - 8,909 hold buffers added
+
+Empty cells were not measured in that run. DRC counts come only after
+routing, which no run has reached, so the table has no DRC column yet. The synthesis counts are recorded
 in First synthesis. Run records follow.
 
 .. toctree::
