@@ -16,6 +16,22 @@ PLATFORM_ihp   := ihp-sg13g2
 # Yosys with DFFHQN.
 DONT_USE_asap7 := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Clock targets of the specification, in each kit's time unit
+TARGET_SKEW_asap7      := 80
+TARGET_INSERTION_asap7 := 350
+TARGET_SKEW_ihp        := 0.6
+TARGET_INSERTION_ihp   := 2.7
+CHECK_CORNER           ?= slow
+
+# The chip's straps over each block, one net every pitch (um), as the
+# integration notes give them
+CHIP_LAYER_asap7        := M8
+TOP_SUPPLY_LAYER_asap7  := M7
+CHIP_STRAP_PITCH_asap7  := 21.6
+CHIP_LAYER_ihp          := TopMetal2
+TOP_SUPPLY_LAYER_ihp    := TopMetal1
+CHIP_STRAP_PITCH_ihp    := 75.6
+
 # Functional constraints of each kit
 SDC_asap7 ?= constraints/func/vtx_tagger_asap7.sdc
 SDC_ihp   ?= constraints/func/vtx_tagger_ihp.sdc
@@ -72,6 +88,17 @@ $(call stamps,$1)/place.sum: FORCE
 	@$$(call digest,flow/$1/config.mk flow/scripts/scan_query.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/place_repair.tcl $(wildcard flow/$1/*.tcl)) > $$@.new
 	$$(update_if_changed)
 
+$(call stamps,$1)/cts.sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(SDC_$1) $(wildcard constraints/*.sdc constraints/func/*.sdc) > $$@.new
+	@$$(call digest,flow/$1/config.mk flow/scripts/clock_trunk.tcl flow/scripts/cts_repair.tcl) >> $$@.new
+	$$(update_if_changed)
+
+$(call stamps,$1)/route.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(call digest,flow/$1/config.mk $(wildcard flow/$1/global_route.tcl)) > $$@.new
+	$$(update_if_changed)
+
 # Point the flow at the repository's constraints
 $(call work,$1)/constraints_func.sdc: FORCE
 	@mkdir -p $$(@D)
@@ -98,10 +125,29 @@ $(call results,$1)/3_place.odb: $(call results,$1)/2_floorplan.odb $(call stamps
 	@echo "== $1: placement"
 	$(call orfs,$1) do-place
 
-.PHONY: synth-$1 floorplan-$1 place-$1 groute-$1 image-$1 check-$1
+# Clock tree, with the repair after it in the flow's hook
+$(call results,$1)/4_cts.odb: $(call results,$1)/3_place.odb $(call stamps,$1)/cts.sum
+	@echo "== $1: clock tree"
+	$(call orfs,$1) do-cts
+
+# Global and detailed routing, antenna repair and filler cells
+$(call results,$1)/5_route.odb: $(call results,$1)/4_cts.odb $(call stamps,$1)/route.sum
+	@echo "== $1: routing"
+	$(call orfs,$1) do-route
+
+# Metal fill, final report and database, then the GDS
+$(call results,$1)/6_final.gds: $(call results,$1)/5_route.odb
+	@echo "== $1: final database and GDS"
+	$(call orfs,$1) do-finish
+	$(call orfs,$1) do-gds
+
+.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1
 synth-$1: $(call results,$1)/1_synth.odb
 floorplan-$1: $(call results,$1)/2_floorplan.odb
 place-$1: $(call results,$1)/3_place.odb
+cts-$1: $(call results,$1)/4_cts.odb
+route-$1: $(call results,$1)/5_route.odb
+final-$1: $(call results,$1)/6_final.gds
 
 # Global route of the placed database, for overflow and congestion only
 groute-$1: $(call results,$1)/3_place.odb
@@ -113,6 +159,24 @@ image-$1: $(call results,$1)/3_place.odb
 	$(call orfs,$1) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_9_image \
 	  LAYOUT_IMAGE=$(CURDIR)/runs/images/vtx_tagger_$1_place.png
 
+# Power feed points for sign-off, where the chip's straps cross the block's
+power-sources-$1: $(call results,$1)/6_final.gds
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/power_sources.tcl RUN_LOG_NAME_STEM=7_sources \
+	  SOURCES_DATABASE=$(call results,$1)/6_final.odb SOURCES_FILE=$(CURDIR)/signoff/vtx_tagger_$1.power.toml \
+	  VTX_CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH_$1) VTX_TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER_$1) VTX_CHIP_LAYER=$(CHIP_LAYER_$1)
+
+# Utilization and SLVT share of the final layout
+final-area-$1:
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/checks/final_area.tcl RUN_LOG_NAME_STEM=7_area \
+	  $(if $(CHECK_DATABASE),CHECK_DATABASE=$(CHECK_DATABASE)) $(if $(BAD_INPUT),BAD_INPUT=$(BAD_INPUT))
+
+# Clock skew and insertion delay of the final layout at one corner
+clock-check-$1:
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/checks/clock_tree.tcl RUN_LOG_NAME_STEM=7_clock_$(CHECK_CORNER) \
+	  CORNERS=$(CHECK_CORNER) VTX_TARGET_SKEW=$(TARGET_SKEW_$1) VTX_TARGET_INSERTION=$(TARGET_INSERTION_$1) \
+	  $(if $(CHECK_DATABASE),CHECK_DATABASE=$(CHECK_DATABASE)) $(if $(BAD_INPUT),BAD_INPUT=$(BAD_INPUT)) \
+	  $(if $(SPEF_FILE),SPEF_FILE=$(SPEF_FILE))
+
 # Floorplan and scan targets on the placed database
 check-$1: $(call results,$1)/3_place.odb
 	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/checks/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check \
@@ -121,14 +185,22 @@ endef
 
 $(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
 
-.PHONY: synth-all place-all check-placed
+.PHONY: synth-all place-all final-all check-placed
 synth-all:
 	$(MAKE) -j2 synth-asap7 synth-ihp
+
+final-all:
+	$(MAKE) -j2 final-asap7 final-ihp
 
 place-all:
 	$(MAKE) -j2 place-asap7 place-ihp
 
 check-placed: check-asap7 check-ihp
+
+# Whole sign-off of both levels and the project's own checks of the final layouts
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # Project test: model, bench and mutants, placement, early sign-off and checks
 .PHONY: test

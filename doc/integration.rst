@@ -35,3 +35,30 @@ Ready at the tag output
 The macro registers ``m_tag_ready``. The sorter must take every beat that is
 offered with ``m_tag_valid`` in a cycle after one in which it held
 ``m_tag_ready`` high, whatever it drives in the current cycle.
+
+Power
+-----
+
+The macro's grid ends on its own top supply layer, which leaves the next layer
+to the chip. Run the chip's straps across the macro's straps at right angles,
+and the grid is fed wherever they cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Macro straps
+     - Chip straps over the macro
+     - Pitch of each net
+   * - ASAP7
+     - M7, upright, 10.8 um apart
+     - M8, VDD and VSS alternating
+     - 21.6 um
+   * - IHP SG13G2
+     - TopMetal1, upright, 37.8 um apart
+     - TopMetal2, VDD and VSS alternating
+     - 75.6 um
+
+The VSS straps lie half a pitch from the VDD straps. The sign-off static drop
+of each macro is computed with feed points at exactly these crossings, so a
+sparser chip grid gives a larger drop than the one reported.

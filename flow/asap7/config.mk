@@ -53,6 +53,25 @@ export MAX_ROUTING_LAYER     = M6
 export PLACE_DENSITY           = 0.68
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_COMMON_DIR)/place_repair.tcl
+export VTX_SCAN_TAIL           = *u_counters.g_counter*.g_held.copy*
+
+# Clock tree: a trunk of BUFx16f from the corner pin to the centre of the
+# loads, estimated on M5, then LVT BUFx8 and BUFx12 below it. The repair after
+# the tree reads the constraints again, so it runs from the hook.
+export VTX_CORE_CLOCK         = clk
+export VTX_CLOCK_LAYER        = M5
+export VTX_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export VTX_TRUNK_STEP         = 60
+export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 -distance_between_buffers 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/cts_repair.tcl
+
+# Repair margins, in ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
 
 # ORFS unsets SDC_FILE after synthesis, and the placed timing report reads
 # the constraints again

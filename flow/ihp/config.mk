@@ -55,6 +55,32 @@ export PLACE_DENSITY         = 0.68
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_KIT_DIR)/ties.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/place_repair.tcl
+export VTX_SCAN_TAIL         = *u_counters.g_counter*.g_held.copy*
+
+# Clock tree: a trunk of sg13g2_buf_16 from the corner pin to the centre of
+# the loads, estimated on Metal4, then clusters of at most 8 loads, because
+# the fan-out limit of 8 holds on clock nets too. The repair after the tree
+# reads the constraints again, so it runs from the hook.
+export VTX_CORE_CLOCK         = clk
+export VTX_CLOCK_LAYER        = Metal4
+export VTX_TRUNK_BUFFER       = sg13g2_buf_16
+export VTX_TRUNK_STEP         = 400
+export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/cts_repair.tcl
+
+# Repair margins, in ns
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 0.05
+
+# Routing. Metal2 and Metal3 are kept sparser in global routing, which
+# shortens detailed routing. Fill has no decap cells, since decaps placed
+# after routing break the Metal1 rules.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_KIT_DIR)/global_route.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
 # ORFS unsets SDC_FILE after synthesis, and the placed timing report reads
 # the constraints again

@@ -42,12 +42,42 @@ proc by {axis order flops} {
   lsort -integer -$order -command [list apply {{axis a b} {expr {[dict get $a $axis] - [dict get $b $axis]}}} $axis] $flops
 }
 
+# End every chain on a flop that a reset sets and that keeps a known value
+# after it, so that scan_out is never unknown after reset. VTX_SCAN_TAIL is a
+# pattern of such flops' names; the tails are taken evenly from west to east.
+set tail_pattern $::env(VTX_SCAN_TAIL)
+set tails {}
+set rest {}
+foreach flop [by x increasing $flops] {
+  if {[string match $tail_pattern [[dict get $flop inst] getName]] && [dict get $flop clock] eq $main_clock \
+        && ![dict get $flop capture]} {
+    lappend tails $flop
+  } else {
+    lappend rest $flop
+  }
+}
+if {[llength $tails] < $chain_count} {
+  utl::error FLW 925 "Only [llength $tails] flops match VTX_SCAN_TAIL ($tail_pattern), for $chain_count chains."
+}
+set chosen {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend chosen [expr {int(($chain + 0.5) * [llength $tails] / $chain_count)}]
+}
+set chain_tails {}
+for {set index 0} {$index < [llength $tails]} {incr index} {
+  if {$index in $chosen} {
+    lappend chain_tails [lindex $tails $index]
+  } else {
+    lappend rest [lindex $tails $index]
+  }
+}
+
 # Cut the core into one stripe a chain, west to east, with equal flop counts
-set flops [by x increasing $flops]
+set flops [by x increasing $rest]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count) - 1}]
   set stripe [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 
@@ -75,22 +105,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend order {*}[by y increasing [lrange $main $half end]]
 
-  # End no chain on a crossing capture: swap the last flop with the nearest
-  # earlier one of the same clock that is not one
-  set last [expr {[llength $order] - 1}]
-  if {[dict get [lindex $order $last] capture]} {
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $order $index]
-      if {![dict get $candidate capture] && [dict get $candidate clock] eq [dict get [lindex $order $last] clock]} {
-        set order [lreplace $order $index $index [lindex $order $last]]
-        set order [lreplace $order $last $last $candidate]
-        break
-      }
-    }
-  }
-  if {[dict get [lindex $order end] capture]} {
-    utl::error FLW 923 "Chain $chain can only end on a crossing capture."
-  }
+  # End on the chain's tail, which is on the main clock and no crossing
+  # capture
+  lappend order [lindex $chain_tails $chain]
   lappend chains $order
 }
 

@@ -1,0 +1,99 @@
+#!/bin/bash
+# Sign-off of both levels and the project's own checks of the final layouts
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+usage="usage: scripts/signoff.sh [--own] [asap7] [ihp]"
+whole=1
+kits=()
+for arg in "$@"; do
+  case $arg in
+    --own) whole=0 ;;
+    asap7|ihp) kits+=("$arg") ;;
+    *) echo "$usage"; exit 2 ;;
+  esac
+done
+[ ${#kits[@]} -gt 0 ] || kits=(asap7 ihp)
+out=build/signoff_runs
+mkdir -p $out
+passed=0
+failed=0
+
+# Count a step's verdict lines; a step without its closing line fails
+tally() {
+  local log=$1 closing=$2 expect=$3
+  grep -E '^(pass|FAIL|note:) ' "$log" | sed 's/^/    /'
+  if grep -q "^$closing: $expect\$" "$log"; then
+    passed=$((passed + 1))
+    echo "    ok: $closing gave $expect as expected"
+  else
+    failed=$((failed + 1))
+    echo "    FAIL: $closing did not give $expect, see $log"
+  fi
+}
+
+# Run the sign-off command on each level, side by side
+if [ $whole = 1 ]; then
+  for kit in "${kits[@]}"; do
+    echo "signoff: whole run of vtx_tagger_$kit"
+    signoff run signoff/vtx_tagger_$kit.toml -j 4 --out $out/vtx_tagger_$kit > $out/vtx_tagger_$kit.log 2>&1 &
+  done
+  wait
+  for kit in "${kits[@]}"; do
+    tail -n 1 $out/vtx_tagger_$kit.log
+    tail -n 1 $out/vtx_tagger_$kit.log | grep -q "SIGNOFF PASS" && passed=$((passed + 1)) || failed=$((failed + 1))
+  done
+fi
+
+for kit in "${kits[@]}"; do
+  platform=$([ $kit = asap7 ] && echo asap7 || echo ihp-sg13g2)
+  results=build/vtx_tagger_$kit/results/$platform/vtx_tagger/base
+  logs=$out/own_$kit
+  mkdir -p $logs
+
+  # Utilization and SLVT share, then the same on a floorplan and on an all-SLVT
+  # copy, each of which must fail
+  echo "signoff: $kit final area"
+  make -s final-area-$kit > $logs/area.log 2>&1
+  tally $logs/area.log final_area pass
+  echo "signoff: $kit final area on the floorplan database (must fail)"
+  make -s final-area-$kit CHECK_DATABASE=$PWD/$results/2_floorplan.odb > $logs/area_bad.log 2>&1
+  tally $logs/area_bad.log final_area FAIL
+  if [ $kit = asap7 ]; then
+    echo "signoff: $kit SLVT share with every cell swapped to SLVT (must fail)"
+    make -s final-area-$kit BAD_INPUT=slvt > $logs/slvt_bad.log 2>&1
+    tally $logs/slvt_bad.log final_area FAIL
+  fi
+
+  # Skew and insertion delay at each corner, with the final parasitics, then
+  # with one register's clock delayed, which must fail
+  for corner in slow fast; do
+    echo "signoff: $kit clock tree at the $corner corner"
+    make -s clock-check-$kit CHECK_CORNER=$corner SPEF_FILE=$PWD/$results/6_final.spef > $logs/clock_$corner.log 2>&1
+    tally $logs/clock_$corner.log clock_tree pass
+  done
+  echo "signoff: $kit clock tree with one register's clock delayed (must fail)"
+  make -s clock-check-$kit CHECK_CORNER=slow SPEF_FILE=$PWD/$results/6_final.spef BAD_INPUT=skew > $logs/clock_bad.log 2>&1
+  tally $logs/clock_bad.log clock_tree FAIL
+
+  # Shift through every chain of the final database
+  echo "signoff: $kit scan shift on the final database"
+  if tests/scan_shift/run.sh $kit $results/6_final.odb > $logs/scan_shift.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  tail -n 1 $logs/scan_shift.log | sed 's/^/    /'
+
+  # Four states through reset on the final netlist
+  echo "signoff: $kit four-state reset simulation on the final netlist"
+  if tests/reset_x/run.sh --netlist $kit=$results/6_final.v $kit > $logs/reset_x.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  tail -n 1 $logs/reset_x.log | sed 's/^/    /'
+done
+
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
