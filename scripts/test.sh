@@ -25,7 +25,7 @@ python3 model/gen_cases.py --check
 # Judge lock, design, bench and mutants of both levels side by side
 echo "test: signoff lock,design,bench,mutants on both levels"
 for level in $levels; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 --out $out/$level.function \
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/$level.function \
     > $out/$level.function.log 2>&1 &
 done
 function_jobs=$(jobs -p)
