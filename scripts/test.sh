@@ -22,8 +22,8 @@ echo "test: model unit tests"
 PYTHONPYCACHEPREFIX=$out/pycache python3 -m unittest discover -s model -p 'test_*.py'
 python3 model/gen_cases.py --check
 
-# Judge lock, design, bench and mutants of both levels side by side
-echo "test: signoff lock,design,bench,mutants on both levels"
+# Judge lock, design, bench, coverage and mutants of both levels side by side
+echo "test: signoff lock,design,bench,coverage,mutants on both levels"
 for level in $levels; do
   signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/$level.function \
     > $out/$level.function.log 2>&1 &
