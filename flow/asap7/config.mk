@@ -55,16 +55,29 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_COMMON_DIR)/place_repair.tcl
 export VTX_SCAN_TAIL           = *u_counters.g_counter*.g_held.copy*
 
-# Clock tree: a trunk of BUFx16f from the corner pin to the centre of the
-# loads, estimated on M5, then LVT BUFx8 and BUFx12 below it. The repair after
-# the tree reads the constraints again, so it runs from the hook.
+# Clock tree: a trunk of two BUFx16f from the corner pin to the centre of
+# the loads, a tree of BUFx8 and BUFx12 from its end to the clock gates and
+# the ungated registers, all SLVT and estimated on M5. Each gate is an
+# ICGx8DC that drives its flops directly. A gate with more than 40 flops, or
+# with flops over more than 70 um, is copied to the centre of each group of at
+# most 16. The repair after the tree reads the constraints again, so it runs
+# from the hook.
 export VTX_CORE_CLOCK         = clk
 export VTX_CLOCK_LAYER        = M5
-export VTX_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
-export VTX_TRUNK_STEP         = 60
+export VTX_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
+export VTX_TRUNK_STEP         = 120
+export VTX_GATE_PATTERN       = ICG*
+export VTX_GATE_CELL          = ICGx8DC_ASAP7_75t_SL
+export VTX_GATE_FANOUT        = 40
+export VTX_GATE_SPAN          = 70
+export VTX_GATE_GROUP         = 16
+export VTX_GATE_BUFFERED      = 0
+export VTX_GATE_BUFFER        = BUFx12_ASAP7_75t_SL
+export VTX_BALANCE_BUFFER     = BUFx4_ASAP7_75t_SL
+export VTX_BALANCE_LIMIT      = 12
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_size 16 -sink_clustering_max_diameter 20 -distance_between_buffers 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/cts_repair.tcl

@@ -58,17 +58,29 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/place_repair.tcl
 export VTX_SCAN_TAIL         = *u_counters.g_counter*.g_held.copy*
 
 # Clock tree: a trunk of sg13g2_buf_16 from the corner pin to the centre of
-# the loads, estimated on Metal4, then clusters of at most 8 loads, because
-# the fan-out limit of 8 holds on clock nets too. The repair after the tree
-# reads the constraints again, so it runs from the hook.
+# the loads, then a tree of sg13g2_buf_4 and sg13g2_buf_8 from its end to the
+# clock gates and the ungated registers, estimated on Metal4. The fan-out limit
+# of 8 holds on clock nets too, so every gate drives one sg13g2_buf_8 for each
+# group of at most 8 flops, and a gate whose flops spread over more than
+# 300 um is copied to the centre of each group. The trunk's cell stays out of
+# the tree's list, because the tree step skips a net that a listed buffer
+# already drives.
 export VTX_CORE_CLOCK         = clk
 export VTX_CLOCK_LAYER        = Metal4
 export VTX_TRUNK_BUFFER       = sg13g2_buf_16
-export VTX_TRUNK_STEP         = 400
+export VTX_TRUNK_STEP         = 700
+export VTX_GATE_PATTERN       = sg13g2_slgcp*
+export VTX_GATE_FANOUT        = 8
+export VTX_GATE_SPAN          = 300
+export VTX_GATE_GROUP         = 8
+export VTX_GATE_BUFFERED      = 1
+export VTX_GATE_BUFFER        = sg13g2_buf_8
+export VTX_BALANCE_BUFFER     = sg13g2_buf_4
+export VTX_BALANCE_LIMIT      = 12
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 100
+  -sink_clustering_size 8 -sink_clustering_max_diameter 200 -distance_between_buffers 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/cts_repair.tcl
 

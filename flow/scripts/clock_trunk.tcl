@@ -1,13 +1,31 @@
-# Clock trunk
+# Clock trunk and tree setup
 
 # Set the clock wires' RC to the trunk's layer, because the platform's figure
 # stands for a thin lower layer and overstates the tree's wire delay
 set_wire_rc -clock -layer $::env(VTX_CLOCK_LAYER)
 
-# Find the centre of the core clock's loads
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm $::env(VTX_CORE_CLOCK)]
 set clock_net [$clock_port getNet]
+
+# Give every clock gate the drive that its own branch needs. The RTL names
+# the kit's standard gate, which on ASAP7 leaves a slow edge at 25 to 35 flops.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(VTX_GATE_PATTERN) [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+if {[info exists ::env(VTX_GATE_CELL)] && $::env(VTX_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(VTX_GATE_CELL)]
+  foreach inst $gates {
+    $inst swapMaster $gate_master
+  }
+  utl::info FLW 944 "Clock gates: [llength $gates] sized to $::env(VTX_GATE_CELL)."
+}
+
+# Find the centre of the core clock's loads
 set sum_x 0
 set sum_y 0
 set loads 0
@@ -20,7 +38,6 @@ foreach iterm [$clock_net getITerms] {
   set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   incr loads
 }
-set units [$block getDbUnitsPerMicron]
 set centre_x [expr {$sum_x / $loads / $units}]
 set centre_y [expr {$sum_y / $loads / $units}]
 
@@ -38,8 +55,137 @@ for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
   set fraction [expr {double($stage) / ($stages - 1)}]
   set x [expr {$pin_x + $fraction * ($centre_x - $pin_x)}]
   set y [expr {$pin_y + $fraction * ($centre_y - $pin_y)}]
-  insert_buffer -buffer_cell $::env(VTX_TRUNK_BUFFER) -net [$clock_net getName] -location [list $x $y] \
+  insert_buffer -buffer_cell $::env(VTX_TRUNK_BUFFER) -net [[$clock_port getNet] getName] -location [list $x $y] \
     -buffer_name clock_trunk_$stage -net_name clock_trunk_net_$stage
+
+  # Drop the number that insert_buffer appends to the names, so that the tree
+  # step can name the trunk's last net. The pin keeps a net of its own name,
+  # and the new buffer is that net's only load.
+  set buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+  $buffer rename clock_trunk_$stage
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  $output_net rename clock_trunk_net_$stage
+  if {$stage == $stages - 1} {
+    set end_net $output_net
+  }
 }
+$end_net rename clock_trunk_end
 utl::info FLW 941 [format "Clock trunk: %d buffers over %.1f um from the pin (%.1f, %.1f) to the centre of %d loads (%.1f, %.1f)." \
   $stages $length $pin_x $pin_y $loads $centre_x $centre_y]
+
+# Split the flops of a gate that drives too many of them, or too far, into
+# groups along the longer side of their box. A group far from the gate gets a
+# copy of the gate at its centre, and a group that is still too large for one
+# gate's fan-out gets a buffer. Every other gate drives its flops directly, so
+# each branch has at most one buffer level below its gate.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc new_driver {block master name input_nets x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[dict exists $input_nets [[$iterm getMTerm] getName]]} {
+      $iterm connect [dict get $input_nets [[$iterm getMTerm] getName]]
+    }
+  }
+  return $net
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(VTX_GATE_BUFFER)]
+foreach mterm [$buffer_master getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+    set input_pin [$mterm getName]
+  }
+}
+set split_gates 0
+set copies 0
+set group_buffers 0
+foreach inst $gates {
+  set net [output_net $inst]
+  set sinks {}
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    lappend sinks [list $x $y $iterm]
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set span [expr {$x_max - $x_min + $y_max - $y_min}]
+  if {[llength $sinks] <= $::env(VTX_GATE_FANOUT) && $span <= $::env(VTX_GATE_SPAN)} {
+    continue
+  }
+  set groups [expr {max(int(ceil(double([llength $sinks]) / $::env(VTX_GATE_GROUP))), int(ceil($span / $::env(VTX_GATE_SPAN))))}]
+  set sinks [lsort -real -index [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}] $sinks]
+
+  # Inputs that a copy of the gate shares with it
+  set gate_inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set gate_inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set x [expr {round($sum_x / [llength $members] * $units)}]
+    set y [expr {round($sum_y / [llength $members] * $units)}]
+
+    # Drive the group from a copy of the gate where the flops spread too far
+    set driver_net $net
+    if {$span > $::env(VTX_GATE_SPAN) && $group == 0} {
+      $inst setLocation $x $y
+    } elseif {$span > $::env(VTX_GATE_SPAN)} {
+      set driver_net [new_driver $block [$inst getMaster] clock_gate_copy_$copies $gate_inputs $x $y]
+      incr copies
+    }
+    if {[llength $members] > $::env(VTX_GATE_FANOUT) || $::env(VTX_GATE_BUFFERED)} {
+      set driver_net [new_driver $block $buffer_master clock_group_$group_buffers [dict create $input_pin $driver_net] $x $y]
+      incr group_buffers
+    }
+    if {$driver_net ne $net} {
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+    }
+  }
+  incr split_gates
+}
+utl::info FLW 945 "Clock gates: $split_gates of [llength $gates] split into groups, with $copies gate copies and $group_buffers buffers."
+
+# Connect the new cells' supplies
+global_connect
+
+# Build the tree from the trunk's end to the gates and the ungated registers
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets clock_trunk_end"

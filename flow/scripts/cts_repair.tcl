@@ -1,5 +1,7 @@
 # Timing repair after the clock tree
 
+source $::env(FLOW_COMMON_DIR)/clock_balance.tcl
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean clock arrival and not from the ideal clock
 set ::clock_tree_built 1
@@ -9,16 +11,6 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners, with the hold margin
 repair_timing_helper
-
-# Remove the chains of rebuffer cells that the repair strings along some
-# paths, then size again without buffering. remove_buffers with no argument
-# would strip every buffer, so it runs only when there are rebuffer cells.
-set rebuffers [get_cells -quiet rebuffer*]
-utl::info FLW 942 "Removing [llength $rebuffers] rebuffer cells."
-if { [llength $rebuffers] > 0 } {
-  remove_buffers {*}$rebuffers
-  repair_timing_helper -skip_buffering
-}
 
 detailed_placement
 check_placement -verbose
