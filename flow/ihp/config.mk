@@ -60,11 +60,10 @@ export VTX_SCAN_TAIL         = *u_counters.g_counter*.g_held.copy*
 # Clock tree: a trunk of sg13g2_buf_16 from the corner pin to the centre of
 # the loads, then a tree of sg13g2_buf_4 and sg13g2_buf_8 from its end to the
 # clock gates and the ungated registers, estimated on Metal4. The fan-out limit
-# of 8 holds on clock nets too, so every gate drives one sg13g2_buf_8 for each
-# group of at most 8 flops, and a gate whose flops spread over more than
-# 300 um is copied to the centre of each group. The trunk's cell stays out of
-# the tree's list, because the tree step skips a net that a listed buffer
-# already drives.
+# of 8 holds on clock nets too, so the flops of each gate are split into groups
+# of at most 8, each with its own copy of the gate and one sg13g2_buf_8. Every
+# branch then has the same depth. The trunk's cell stays out of the tree's
+# list, because the tree step skips a net that a listed buffer already drives.
 export VTX_CORE_CLOCK         = clk
 export VTX_CLOCK_LAYER        = Metal4
 export VTX_TRUNK_BUFFER       = sg13g2_buf_16

@@ -79,9 +79,10 @@ utl::info FLW 941 [format "Clock trunk: %d buffers over %.1f um from the pin (%.
 
 # Split the flops of a gate that drives too many of them, or too far, into
 # groups along the longer side of their box. A group far from the gate gets a
-# copy of the gate at its centre, and a group that is still too large for one
-# gate's fan-out gets a buffer. Every other gate drives its flops directly, so
-# each branch has at most one buffer level below its gate.
+# copy of the gate at its centre. Where VTX_GATE_BUFFERED is set, every group
+# gets its own copy and one buffer, so that each gate drives a single buffer
+# and each branch has the same depth. Every other gate drives its flops
+# directly.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -162,9 +163,10 @@ foreach inst $gates {
 
     # Drive the group from a copy of the gate where the flops spread too far
     set driver_net $net
-    if {$span > $::env(VTX_GATE_SPAN) && $group == 0} {
+    set copy [expr {$span > $::env(VTX_GATE_SPAN) || $::env(VTX_GATE_BUFFERED)}]
+    if {$copy && $group == 0} {
       $inst setLocation $x $y
-    } elseif {$span > $::env(VTX_GATE_SPAN)} {
+    } elseif {$copy} {
       set driver_net [new_driver $block [$inst getMaster] clock_gate_copy_$copies $gate_inputs $x $y]
       incr copies
     }
