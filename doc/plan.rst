@@ -156,12 +156,44 @@ Clocking
 --------
 
 ``clk`` enters at the northeast corner. Most registers sit toward the west
-(lanes) and the centre (vertex rows), so the clock tree starts with a trunk on
-upper layers from the corner toward the centre of the register mass, with a
-set wire RC and buffer, and the gated branches balanced below it. On ASAP7 a
-clock gate drives at most 32 flops, which keeps the clock-pin slew under 60 ps
-at the typical corner. On IHP the fan-out limit of 8 also holds on clock nets,
-so the tree builder buffers below each gate. The gates' delay counts in the
+(lanes) and the centre (vertex rows), so the tree starts with a trunk of large
+buffers from the corner pin to the centre of the clock loads, one every 120 um
+on ASAP7 and 700 um on IHP. From the trunk's end the tree step builds one tree
+to the clock gates and the ungated registers, and nothing below the gates. The
+clock wires are estimated on M5 and Metal4, where the trunk and tree run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ASAP7
+     - IHP
+   * - Trunk
+     - BUFx16f_ASAP7_75t_SL, 2 stages
+     - sg13g2_buf_16, 3 stages
+   * - Tree to the gates
+     - BUFx8 and BUFx12, SLVT
+     - sg13g2_buf_4 and sg13g2_buf_8
+   * - Clock gate
+     - ICGx8DC_ASAP7_75t_SL, drives its flops
+     - sg13g2_slgcp_1, drives one sg13g2_buf_8
+   * - Flops below one gate or copy
+     - at most 40, within 40 um
+     - at most 8
+
+A clock gate of the RTL serves up to 36 flops. On ASAP7 the ICGx8DC drives
+them directly, which keeps the clock-pin slew within the 60 ps limit at the
+typical corner and keeps every gated branch at the same depth. A gate whose
+flops spread further is copied to the centre of each group. IHP's fan-out
+limit of 8 also holds on clock nets, so every gate is split into groups of at
+most 8 flops, each group with its own copy of the gate and one buffer. A gate
+that drove several buffers arrived up to 0.5 ns later than one that drove a
+single buffer, so the copies keep every branch alike.
+
+The tree step builds the ungated registers (synchronizers, list control and
+the output ready) as a separate, shorter tree. The flow delays its root, one
+buffer at a time, until the mean arrival of those registers is within half a
+buffer of the median of all registers. The gates' delay counts in the
 insertion delay.
 
 Floorplan

@@ -59,7 +59,7 @@ export VTX_SCAN_TAIL           = *u_counters.g_counter*.g_held.copy*
 # the loads, a tree of BUFx8 and BUFx12 from its end to the clock gates and
 # the ungated registers, all SLVT and estimated on M5. Each gate is an
 # ICGx8DC that drives its flops directly. A gate with more than 40 flops, or
-# with flops over more than 70 um, is copied to the centre of each group of at
+# with flops over more than 40 um, is copied to the centre of each group of at
 # most 16. The repair after the tree reads the constraints again, so it runs
 # from the hook.
 export VTX_CORE_CLOCK         = clk
@@ -69,7 +69,7 @@ export VTX_TRUNK_STEP         = 120
 export VTX_GATE_PATTERN       = ICG*
 export VTX_GATE_CELL          = ICGx8DC_ASAP7_75t_SL
 export VTX_GATE_FANOUT        = 40
-export VTX_GATE_SPAN          = 70
+export VTX_GATE_SPAN          = 40
 export VTX_GATE_GROUP         = 16
 export VTX_GATE_BUFFERED      = 0
 export VTX_GATE_BUFFER        = BUFx12_ASAP7_75t_SL
