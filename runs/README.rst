@@ -145,6 +145,29 @@ standard-cell area after detailed placement.
      - 
      - 8,909 hold buffers added
 
+   * - C2
+     - e4fb97c
+     - ASAP7
+     - stock tree below a trunk, repaired, ended in detailed routing
+     - +3.9 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 
+     - 
+     - 7,717 hold buffers added
+   * - C2
+     - e4fb97c
+     - IHP
+     - stock tree below a trunk, repaired, ended in detailed routing
+     - -0.502 ns
+     - -102.7 ns
+     - +0.050 ns
+     - 
+     - 
+     - 
+     - 547 hold buffers added
+
 Empty cells were not measured in that run. DRC counts come only after
 routing, which no run has reached, so the table has no DRC column yet. The synthesis counts are recorded
 in First synthesis. Run records follow.
@@ -155,3 +178,4 @@ in First synthesis. Run records follow.
    placement
    ihp_placed_timing
    cts_trial
+   clock_tree
