@@ -75,6 +75,7 @@ export VTX_GATE_BUFFERED      = 0
 export VTX_GATE_BUFFER        = BUFx12_ASAP7_75t_SL
 export VTX_BALANCE_BUFFER     = BUFx4_ASAP7_75t_SL
 export VTX_BALANCE_LIMIT      = 12
+export VTX_BALANCE_OFFSET     = 0
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \

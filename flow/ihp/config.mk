@@ -74,8 +74,11 @@ export VTX_GATE_SPAN          = 300
 export VTX_GATE_GROUP         = 8
 export VTX_GATE_BUFFERED      = 1
 export VTX_GATE_BUFFER        = sg13g2_buf_8
+# The ungated registers launch the gates' enables, so they are balanced to
+# 0.35 ns ahead of the gated median, which stays within the skew target
 export VTX_BALANCE_BUFFER     = sg13g2_buf_4
 export VTX_BALANCE_LIMIT      = 12
+export VTX_BALANCE_OFFSET     = 0.35
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \

@@ -3,7 +3,10 @@
 # The tree step builds the gated branches and the registers without a gate as
 # two trees from the trunk's end, and with a list of nets it no longer
 # balances them. Delay the ungated tree's root, one buffer at a time, until
-# its registers' mean arrival is within half a buffer of the gated median.
+# its registers' mean arrival is within half a buffer of the gated median less
+# VTX_BALANCE_OFFSET. The ungated registers launch the clock gates' enables
+# (advance and the synchronized reset), and the gates' clock arrives ahead of
+# their flops', so an offset gives those paths back part of the gate's delay.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -72,13 +75,14 @@ if {$root eq ""} {
   return
 }
 
-# Take the median arrival of all core registers as the target
+# Take the median arrival of all core registers, less the offset, as the
+# target
 set arrivals {}
 foreach pin [dict values $::clock_pins] {
   lappend arrivals [get_property $pin arrival_max_rise]
 }
 set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $::env(VTX_BALANCE_OFFSET)}]
 
 # Delay the root until the ungated mean reaches the target
 set root_input ""
@@ -114,5 +118,5 @@ while {1} {
   incr added
   estimate_parasitics -placement
 }
-utl::info FLW 947 [format "Clock balance: %d buffers ahead of %s, %d ungated registers at a mean of %.3f against a median of %.3f." \
+utl::info FLW 947 [format "Clock balance: %d buffers ahead of %s, %d ungated registers at a mean of %.3f against a target of %.3f." \
   $added [$root getName] $counted $mean $target]
