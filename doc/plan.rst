@@ -228,9 +228,46 @@ for the rails' via stacks (PDN-0179). On IHP it is TopMetal1 straps with
 pins. M8 and M9, and
 TopMetal2, are left to the chip.
 
-The outline is a rectangle 1.2 tall to 1 wide at 58% utilization. It is fixed
-at RTL freeze from the measured standard-cell area of the scan netlist and
-each kit's growth through the clock tree and repair.
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.2 tall to 1 wide, fixed at RTL freeze so that the
+final layout is at 58% utilization. The cell area is taken after global
+routing, with the clock tree, hold buffers and repair in, and without fill,
+which detailed routing does not change. Core width and height follow from
+
+   core area = cell area / 0.58, width = (core area / 1.2)^(1/2), height = 1.2 width
+
+rounded to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP
+   * - Final cell area (taps in)
+     - 7,646 um2
+     - 1,088,038 um2
+   * - Run
+     - C3 ASAP7, global route
+     - C3 IHP, global route
+   * - Core area at 58%
+     - 13,183 um2
+     - 1,875,928 um2
+   * - Core, sites by rows
+     - 1,941 by 466
+     - 2,605 by 397
+   * - Core width by height
+     - 104.814 um by 125.82 um
+     - 1,250.40 um by 1,500.66 um
+   * - Die, with the ring margin
+     - 109.134 um by 130.14 um
+     - 1,258.08 um by 1,508.22 um
+
+These cores are 9% (ASAP7) and 9% (IHP) larger than the ones that 58% of the
+synthesized area gave, because the clock tree, the gate copies and the hold
+buffers grow the cell area by that much after placement.
 
 Budgets
 -------

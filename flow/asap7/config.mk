@@ -36,9 +36,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 1.2
-export CORE_MARGIN       = 2.16
+# Outline fixed at RTL freeze from the final cell area, 58% utilization and
+# 1.2 tall to 1 wide (plan, Outline): 1,941 sites by 466 rows
+export CORE_AREA         = 2.16 2.16 106.974 127.98
+export DIE_AREA          = 0 0 109.134 130.14
 export FOOTPRINT_TCL     = $(FLOW_COMMON_DIR)/pins.tcl
 export PIN_LAYER_EDGE_WE = M4
 export PIN_LAYER_EDGE_NS = M5

@@ -3,10 +3,11 @@
 source $::env(FLOW_KIT_DIR)/scan_cells.tcl
 source $::env(FLOW_COMMON_DIR)/scan_query.tcl
 
-# Floorplan targets of the specification. Placement adds repair buffers and
-# port buffers to the scan netlist that sized the core, hence the tolerance.
+# Floorplan targets of the specification. The outline is fixed from the final
+# cell area, and the clock tree and repair add 5 to 10 points after
+# placement, so a placed design lies in a window below the target.
 set target_utilization 58.0
-set utilization_tolerance 3.0
+set placed_lowest 46.0
 set target_aspect 1.2
 set aspect_tolerance 0.01
 
@@ -40,10 +41,14 @@ set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
 
 # Flow settings
-verdict [expr {$::env(CORE_UTILIZATION) == $target_utilization}] \
-  "CORE_UTILIZATION is $::env(CORE_UTILIZATION) (target $target_utilization)"
-verdict [expr {$::env(CORE_ASPECT_RATIO) == $target_aspect}] \
-  "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO) (target $target_aspect)"
+set fixed [expr {[info exists ::env(CORE_AREA)] && [llength $::env(CORE_AREA)] == 4}]
+verdict $fixed "CORE_AREA gives the frozen outline ([expr {$fixed ? $::env(CORE_AREA) : "unset"}])"
+if {$fixed} {
+  lassign $::env(CORE_AREA) x0 y0 x1 y1
+  set aspect [expr {($y1 - $y0) / ($x1 - $x0)}]
+  verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+    [format "CORE_AREA is %.3f tall to 1 wide (target %.2f)" $aspect $target_aspect]
+}
 foreach setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
   if {[info exists ::env($setting)] && $::env($setting) ne ""} {
     set level [[$tech findLayer $::env($setting)] getRoutingLevel]
@@ -60,8 +65,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.1f%% (target %.0f%% +- %.0f)" $utilization $target_utilization $utilization_tolerance]
+verdict [expr {$utilization >= $placed_lowest && $utilization <= $target_utilization}] \
+  [format "placed utilization %.1f%% (from %.0f%% to the final target of %.0f%%)" $utilization $placed_lowest $target_utilization]
 set aspect [expr {double([$core dy]) / [$core dx]}]
 verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
   [format "core aspect %.3f, height over width (target %.2f)" $aspect $target_aspect]

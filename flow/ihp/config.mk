@@ -31,9 +31,10 @@ export REMOVE_ABC_BUFFERS = 1
 export CORNERS = slow fast
 
 # Floorplan
-export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 1.2
-export CORE_MARGIN       = 3.78
+# Outline fixed at RTL freeze from the final cell area, 58% utilization and
+# 1.2 tall to 1 wide (plan, Outline): 2,605 sites by 397 rows
+export CORE_AREA         = 3.84 3.78 1254.24 1504.44
+export DIE_AREA          = 0 0 1258.08 1508.22
 export FOOTPRINT_TCL     = $(FLOW_COMMON_DIR)/pins.tcl
 export PIN_LAYER_EDGE_WE = Metal3
 export PIN_LAYER_EDGE_NS = Metal4
@@ -74,11 +75,9 @@ export VTX_GATE_SPAN          = 300
 export VTX_GATE_GROUP         = 8
 export VTX_GATE_BUFFERED      = 1
 export VTX_GATE_BUFFER        = sg13g2_buf_8
-# The ungated registers launch the gates' enables, so they are balanced to
-# 0.35 ns ahead of the gated median, which stays within the skew target
 export VTX_BALANCE_BUFFER     = sg13g2_buf_4
 export VTX_BALANCE_LIMIT      = 12
-export VTX_BALANCE_OFFSET     = 0.35
+export VTX_BALANCE_OFFSET     = 0
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \

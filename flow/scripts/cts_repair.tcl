@@ -9,8 +9,22 @@ source $::env(FUNC_SDC_FILE)
 set_wire_rc -clock -layer $::env(VTX_CLOCK_LAYER)
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners, with the hold margin
-repair_timing_helper
+# Repair setup at both corners
+repair_timing_helper -setup
+
+# Remove the chains of rebuffer cells that the repair strings along some
+# paths (eight in a row on the IHP vertex fill bus), then size again without
+# buffering. remove_buffers with no argument would strip every buffer, so it
+# runs only when there are rebuffer cells.
+set rebuffers [get_cells -quiet rebuffer*]
+utl::info FLW 942 "Removing [llength $rebuffers] rebuffer cells."
+if { [llength $rebuffers] > 0 } {
+  remove_buffers {*}$rebuffers
+  repair_timing_helper -setup -skip_buffering
+}
+
+# Repair hold at both corners, with the hold margin
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose
