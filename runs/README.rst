@@ -167,6 +167,28 @@ standard-cell area after detailed placement.
      - 
      - 
      - 547 hold buffers added
+   * - C3
+     - b96b032
+     - ASAP7
+     - designed tree, global route; ended in detailed routing with 4 M3 spacing markers at iteration 17
+     - +30.0 ps at the tree, no violation at global route
+     - 0
+     - +9.4 ps
+     - 0
+     - 63.2%
+     - 7,646 um2
+     - 46,207 before fill; 5,144 and 630 hold buffers
+   * - C3
+     - b5d9a4a
+     - IHP
+     - designed tree, 0.35 ns offset of the ungated registers, global route; ended there
+     - -0.756 ns at global route (-0.650 ns at the tree)
+     - -756.6 ns
+     - +0.050 ns
+     - 0
+     - 63.2%
+     - 1,088,038 um2
+     - 285 and 43 hold buffers
 
 Empty cells were not measured in that run. DRC counts come only after
 routing, which no run has reached, so the table has no DRC column yet. The synthesis counts are recorded

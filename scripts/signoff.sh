@@ -32,8 +32,16 @@ tally() {
   fi
 }
 
-# Run the sign-off command on each level, side by side
+# Write the power feed points of each final layout, then run the sign-off
+# command on each level, side by side
 if [ $whole = 1 ]; then
+  for kit in "${kits[@]}"; do
+    echo "signoff: power feed points of $kit"
+    if ! make -s power-sources-$kit > $out/power_sources_$kit.log 2>&1 || ! grep -q "FLW-0952" $out/power_sources_$kit.log; then
+      echo "    FAIL: no power feed points, see $out/power_sources_$kit.log"
+      failed=$((failed + 1))
+    fi
+  done
   for kit in "${kits[@]}"; do
     echo "signoff: whole run of vtx_tagger_$kit"
     signoff run signoff/vtx_tagger_$kit.toml -j 4 --out $out/vtx_tagger_$kit > $out/vtx_tagger_$kit.log 2>&1 &
