@@ -141,7 +141,7 @@ $(call results,$1)/6_final.gds: $(call results,$1)/5_route.odb
 	$(call orfs,$1) do-finish
 	$(call orfs,$1) do-gds
 
-.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1
+.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1 image-final-$1
 synth-$1: $(call results,$1)/1_synth.odb
 floorplan-$1: $(call results,$1)/2_floorplan.odb
 place-$1: $(call results,$1)/3_place.odb
@@ -157,7 +157,13 @@ groute-$1: $(call results,$1)/3_place.odb
 image-$1: $(call results,$1)/3_place.odb
 	@mkdir -p runs/images
 	$(call orfs,$1) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_9_image \
-	  LAYOUT_IMAGE=$(CURDIR)/runs/images/vtx_tagger_$1_place.png
+	  LAYOUT_STAGE=3_place LAYOUT_IMAGE=$(CURDIR)/runs/images/vtx_tagger_$1_place.png
+
+# Picture of the routed layout
+image-final-$1:
+	@mkdir -p runs/images
+	$(call orfs,$1) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=7_image \
+	  LAYOUT_STAGE=6_final LAYOUT_IMAGE=$(CURDIR)/runs/images/vtx_tagger_$1_final.png
 
 # Power feed points for sign-off, where the chip's straps cross the block's
 power-sources-$1: $(call results,$1)/6_final.gds

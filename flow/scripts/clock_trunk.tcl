@@ -186,8 +186,21 @@ foreach inst $gates {
 }
 utl::info FLW 945 "Clock gates: $split_gates of [llength $gates] split into groups, with $copies gate copies and $group_buffers buffers."
 
-# Connect the new cells' supplies
+# Connect the new cells' supplies, and legalize them before the tree step,
+# which otherwise left one gate copy without a clock
 global_connect
+detailed_placement
 
-# Build the tree from the trunk's end to the gates and the ungated registers
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets clock_trunk_end"
+# Build the tree from the trunk's end to the gates and the ungated registers,
+# and one for each other clock at its port
+set tree_nets [list clock_trunk_end]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    if {[$net getName] ne [[$clock_port getNet] getName]} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+utl::info FLW 949 "Clock tree: trees from [join $tree_nets {, }]."
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets " "]}"

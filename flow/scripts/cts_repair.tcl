@@ -1,5 +1,16 @@
 # Timing repair after the clock tree
 
+# Stop on a clock gate or a copy with an unconnected input
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $::env(VTX_GATE_PATTERN) [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 948 "[$inst getName] has no net on [[$iterm getMTerm] getName] after the tree step."
+      }
+    }
+  }
+}
+
 source $::env(FLOW_COMMON_DIR)/clock_balance.tcl
 
 # Read the constraints again with the tree built, so that the port budgets

@@ -1,12 +1,21 @@
-# Placed layout picture
+# Layout picture
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(LAYOUT_STAGE).odb $::env(LAYOUT_STAGE).sdc
 
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/StdCells/Sequential" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# Show the routing and the grid of a routed layout
+if {$::env(LAYOUT_STAGE) ne "3_place"} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+}
 
 # Colour the units of the top level, largest first
 set sizes {}
