@@ -189,9 +189,20 @@ standard-cell area after detailed placement.
      - 63.2%
      - 1,088,038 um2
      - 285 and 43 hold buffers
+   * - F1
+     - a964d1e
+     - IHP
+     - frozen outline, to GDS, whole sign-off run
+     - -0.452 ns (sign-off)
+     - 
+     - met
+     - 0
+     - 58.0%
+     - 1,088,364 um2
+     - routing 0 markers; one gate copy unclocked
 
 Empty cells were not measured in that run. DRC counts come only after
-routing, which no run has reached, so the table has no DRC column yet. The synthesis counts are recorded
+routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded
 in First synthesis. Run records follow.
 
 .. toctree::
@@ -201,3 +212,4 @@ in First synthesis. Run records follow.
    ihp_placed_timing
    cts_trial
    clock_tree
+   signoff_first

@@ -1,4 +1,4 @@
-include = "signoff/vtx_tagger_ihp.limits.toml"
+include = ["signoff/vtx_tagger_ihp.limits.toml", "signoff/vtx_tagger_ihp.power.toml"]
 design = "designs/vtx_tagger_ihp.json"
 
 [files]
