@@ -7,9 +7,16 @@ and ``signoff run signoff/vtx_tagger_ihp.toml`` over the result, with
 58.0% utilization, 0.314 ns of skew and 2.283 ns of insertion delay at the
 slow corner (0.160 ns and 1.044 ns fast), with the flow's SPEF.
 
-Passed: lock, design, size, antenna, placement, bench, parasitics, corners,
-grid, coverage, routing, exceptions, sdc, lvs and mutants (28 of 30 and 20 of
-20, the two known survivors in the counters).
+Passed (17): lock, design, size, antenna, placement, bench, parasitics,
+corners, grid, coverage, routing, exceptions, sdc, lvs, drc (63 minutes, the
+deck's density rules not checked), goals and mutants (28 of 30 and 20 of 20,
+the two known survivors in the counters). Hold slack at the fast corner was
++0.038 ns. ``record`` stopped because runs/signoff.csv has no row yet.
+
+::
+
+   SIGNOFF FAIL vtx_tagger_ihp (not signed off): 17 passed; failed: gatesim, equiv, rtl,
+     structure, crossings, power, ir, slack, clocks, electrical, constrained, record
 
 Failed, with one cause for most of them:
 
