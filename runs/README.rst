@@ -200,6 +200,17 @@ standard-cell area after detailed placement.
      - 58.0%
      - 1,088,364 um2
      - routing 0 markers; one gate copy unclocked
+   * - F2
+     - 231f33b
+     - IHP
+     - frozen outline, to GDS, sign-off run without drc
+     - -0.658 ns (sign-off)
+     - -99.3 ns
+     - +0.034 ns
+     - 0
+     - 57.9%
+     - 1,086,722 um2
+     - routing 0 markers, IR drop 0.0645%
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded

@@ -46,3 +46,30 @@ the tree step.
 The setup miss is the IHP logic itself. After the tree the worst paths run
 from the lanes' gated z0 and t0 copies to the encoders and from the vertex
 input to the rows, at -0.39 to -0.45 ns after every repair. It stays open.
+
+Second run
+----------
+
+Run F2 repeated IHP from the tree step at commit 231f33b, and
+``signoff run --only`` every group but drc (to land in time; F1 passed drc on
+the same outline and grid). The unclocked copy and the missing ``pclk`` tree
+are gone: structure, crossings, equivalence, RTL, gate simulation (every run,
+both netlists), power (72.81 mW) and IR drop (0.0645%, 0.77 mV, against 3%)
+pass, as do the own checks (utilization 57.9%, skew 0.291 ns and insertion
+2.210 ns slow, 0.144 ns and 0.999 ns fast, scan shift 33 of 33, four-state
+reset 16 of 16).
+
+::
+
+   OPEN  slack   fail setup/func/slow_1p08V_125C: -0.65763 ns (at least 0),
+                 u_tag_output.advance$_SDFF_PN0_/Q to clock_gate_copy_818/GATE; 536 of 20197 endpoints miss
+   OPEN  clocks  fail slew/func/typ_1p20V_25C: 250.56 ps (at most 150),
+                 u_config.u_counters.g_counter[0].segment_ones[1]$_SDFF_PP0_/CLK; 36 of 9434 pins over
+   OPEN  electrical  fail fanout/func/slow_1p08V_125C: worst clkbuf_0_pclk/X 16 (at most 8)
+
+The setup miss moved to the clock gates' enables. The 943 copies lengthen the
+enable net of ``advance``, and each copy's clock arrives about 0.65 ns ahead
+of its flops'. The slew misses are the flops of the seven gates with eight
+flops or fewer, which the flow leaves without a buffer, so they hang on a
+weak sg13g2_slgcp_1. The fan-out miss is the root of the ``pclk`` tree.
+None of the three has been fixed or rerun yet.
