@@ -32,6 +32,15 @@ CHIP_LAYER_ihp          := TopMetal2
 TOP_SUPPLY_LAYER_ihp    := TopMetal1
 CHIP_STRAP_PITCH_ihp    := 75.6
 
+# Settings of detailed routing alone, kept here rather than in config.mk so
+# that a change to them reruns detailed routing and not the stages before it.
+# After detailed routing, route_repair.tcl removes the grid vias that markers
+# touch and routes again. ASAP7 stops each detailed route after iteration 5:
+# its markers stood still from iteration 4 in run F2, and the stubborn-tile
+# iteration after that took the router from 17 GB to over 45 GB.
+DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=6 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
+DETAIL_ROUTE_ARGS_ihp   := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
+
 # Functional constraints of each kit
 SDC_asap7 ?= constraints/func/vtx_tagger_asap7.sdc
 SDC_ihp   ?= constraints/func/vtx_tagger_ihp.sdc
@@ -99,6 +108,12 @@ $(call stamps,$1)/route.sum: FORCE
 	@$$(call digest,flow/$1/config.mk $(wildcard flow/$1/global_route.tcl)) > $$@.new
 	$$(update_if_changed)
 
+$(call stamps,$1)/detail.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(call digest,flow/$1/config.mk flow/scripts/route_repair.tcl) > $$@.new
+	@echo "$(DETAIL_ROUTE_ARGS_$1)" >> $$@.new
+	$$(update_if_changed)
+
 # Point the flow at the repository's constraints
 $(call work,$1)/constraints_func.sdc: FORCE
 	@mkdir -p $$(@D)
@@ -130,10 +145,14 @@ $(call results,$1)/4_cts.odb: $(call results,$1)/3_place.odb $(call stamps,$1)/c
 	@echo "== $1: clock tree"
 	$(call orfs,$1) do-cts
 
-# Global and detailed routing, antenna repair and filler cells
-$(call results,$1)/5_route.odb: $(call results,$1)/4_cts.odb $(call stamps,$1)/route.sum
-	@echo "== $1: routing"
-	$(call orfs,$1) do-route
+# Global routing with antenna repair, then detailed routing and filler cells
+$(call results,$1)/5_1_grt.odb: $(call results,$1)/4_cts.odb $(call stamps,$1)/route.sum
+	@echo "== $1: global routing"
+	$(call orfs,$1) do-5_1_grt
+
+$(call results,$1)/5_route.odb: $(call results,$1)/5_1_grt.odb $(call stamps,$1)/detail.sum
+	@echo "== $1: detailed routing"
+	$(call orfs,$1) $(DETAIL_ROUTE_ARGS_$1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final report and database, then the GDS
 $(call results,$1)/6_final.gds: $(call results,$1)/5_route.odb
