@@ -100,7 +100,7 @@ $(call stamps,$1)/place.sum: FORCE
 $(call stamps,$1)/cts.sum: FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(SDC_$1) $(wildcard constraints/*.sdc constraints/func/*.sdc) > $$@.new
-	@$$(call digest,flow/$1/config.mk flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_repair.tcl) >> $$@.new
+	@$$(call digest,flow/$1/config.mk flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_skew.tcl flow/scripts/cts_repair.tcl) >> $$@.new
 	$$(update_if_changed)
 
 $(call stamps,$1)/route.sum: FORCE

@@ -63,8 +63,13 @@ export VTX_SCAN_TAIL         = *u_counters.g_counter*.g_held.copy*
 # clock gates and the ungated registers, estimated on Metal4. The fan-out limit
 # of 8 holds on clock nets too, so the flops of each gate are split into groups
 # of at most 8, each with its own copy of the gate and one sg13g2_buf_8. Every
-# branch then has the same depth. The trunk's cell stays out of the tree's
-# list, because the tree step skips a net that a listed buffer already drives.
+# branch then has the same depth. The copies' shared enables get their own
+# buffer trees, and a clock net that the tree step leaves with more than 8
+# loads is split. Gates whose flops miss setup while the paths they launch have
+# room are delayed by up to two sg13g2_buf_4 (about 0.13 ns each at the slow
+# corner), keeping 0.2 ns on the launch side. The trunk's cell stays out of the
+# tree's list, because the tree step skips a net that a listed buffer already
+# drives.
 export VTX_CORE_CLOCK         = clk
 export VTX_CLOCK_LAYER        = Metal4
 export VTX_TRUNK_BUFFER       = sg13g2_buf_16
@@ -75,9 +80,17 @@ export VTX_GATE_SPAN          = 300
 export VTX_GATE_GROUP         = 8
 export VTX_GATE_BUFFERED      = 1
 export VTX_GATE_BUFFER        = sg13g2_buf_8
+export VTX_ENABLE_FANOUT      = 8
+export VTX_ENABLE_BUFFER      = sg13g2_buf_4
+export VTX_CLOCK_FANOUT       = 8
 export VTX_BALANCE_BUFFER     = sg13g2_buf_4
 export VTX_BALANCE_LIMIT      = 12
 export VTX_BALANCE_OFFSET     = 0
+export VTX_SKEW_BUFFER        = sg13g2_buf_4
+export VTX_SKEW_STEP          = 0.13
+export VTX_SKEW_MARGIN        = 0.2
+export VTX_SKEW_LIMIT         = 2
+export VTX_REPAIR_DESIGN_AFTER_TREE = 1
 export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/clock_trunk.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \

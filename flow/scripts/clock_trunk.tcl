@@ -78,11 +78,14 @@ utl::info FLW 941 [format "Clock trunk: %d buffers over %.1f um from the pin (%.
   $stages $length $pin_x $pin_y $loads $centre_x $centre_y]
 
 # Split the flops of a gate that drives too many of them, or too far, into
-# groups along the longer side of their box. A group far from the gate gets a
-# copy of the gate at its centre. Where VTX_GATE_BUFFERED is set, every group
-# gets its own copy and one buffer, so that each gate drives a single buffer
-# and each branch has the same depth. Every other gate drives its flops
-# directly.
+# groups along the longer side of their box: at most VTX_GATE_COPY_FLOPS flops
+# (VTX_GATE_GROUP where unset) and VTX_GATE_SPAN microns to a group. A group
+# far from the gate gets a copy of the gate at its centre. Where
+# VTX_GATE_BUFFERED is set, every gate is split, every group gets its own copy,
+# and each copy drives one buffer for every VTX_GATE_GROUP of its flops, so
+# that each branch has the same depth. Without it, a group of more than
+# VTX_GATE_FANOUT flops gets buffers in the same way, and every other gate
+# drives its flops directly.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -107,11 +110,45 @@ proc new_driver {block master name input_nets x y} {
   return $net
 }
 
+# Split a list of sinks {x y iterm} into a number of groups along the longer
+# side of their box; returns {x y members} for each group, at its centre
+proc split_sinks {sinks groups units} {
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach sink $sinks {
+    lassign $sink x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set sinks [lsort -real -index [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}] $sinks]
+  set result {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    lappend result [list [expr {round($sum_x / [llength $members] * $units)}] \
+      [expr {round($sum_y / [llength $members] * $units)}] $members]
+  }
+  return $result
+}
+
 set buffer_master [[ord::get_db] findMaster $::env(VTX_GATE_BUFFER)]
 foreach mterm [$buffer_master getMTerms] {
   if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
     set input_pin [$mterm getName]
   }
+}
+set copy_flops $::env(VTX_GATE_GROUP)
+if {[info exists ::env(VTX_GATE_COPY_FLOPS)] && $::env(VTX_GATE_COPY_FLOPS) ne ""} {
+  set copy_flops $::env(VTX_GATE_COPY_FLOPS)
 }
 set split_gates 0
 set copies 0
@@ -137,11 +174,10 @@ foreach inst $gates {
     set y_max [expr {max($y_max, $y)}]
   }
   set span [expr {$x_max - $x_min + $y_max - $y_min}]
-  if {[llength $sinks] <= $::env(VTX_GATE_FANOUT) && $span <= $::env(VTX_GATE_SPAN)} {
+  if {!$::env(VTX_GATE_BUFFERED) && [llength $sinks] <= $::env(VTX_GATE_FANOUT) && $span <= $::env(VTX_GATE_SPAN)} {
     continue
   }
-  set groups [expr {max(int(ceil(double([llength $sinks]) / $::env(VTX_GATE_GROUP))), int(ceil($span / $::env(VTX_GATE_SPAN))))}]
-  set sinks [lsort -real -index [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}] $sinks]
+  set groups [expr {max(int(ceil(double([llength $sinks]) / $copy_flops)), int(ceil($span / $::env(VTX_GATE_SPAN))))}]
 
   # Inputs that a copy of the gate shares with it
   set gate_inputs {}
@@ -150,41 +186,144 @@ foreach inst $gates {
       dict set gate_inputs [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 0]}]
-      set sum_y [expr {$sum_y + [lindex $member 1]}]
-    }
-    set x [expr {round($sum_x / [llength $members] * $units)}]
-    set y [expr {round($sum_y / [llength $members] * $units)}]
+  set first 1
+  foreach group [split_sinks $sinks $groups $units] {
+    lassign $group x y members
 
     # Drive the group from a copy of the gate where the flops spread too far
     set driver_net $net
     set copy [expr {$span > $::env(VTX_GATE_SPAN) || $::env(VTX_GATE_BUFFERED)}]
-    if {$copy && $group == 0} {
+    if {$copy && $first} {
       $inst setLocation $x $y
     } elseif {$copy} {
       set driver_net [new_driver $block [$inst getMaster] clock_gate_copy_$copies $gate_inputs $x $y]
       incr copies
     }
+    set first 0
+
+    # One buffer for each VTX_GATE_GROUP of the group's flops
     if {[llength $members] > $::env(VTX_GATE_FANOUT) || $::env(VTX_GATE_BUFFERED)} {
-      set driver_net [new_driver $block $buffer_master clock_group_$group_buffers [dict create $input_pin $driver_net] $x $y]
-      incr group_buffers
+      set leaves {}
+      foreach leaf [split_sinks $members [expr {int(ceil(double([llength $members]) / $::env(VTX_GATE_GROUP)))}] $units] {
+        lassign $leaf leaf_x leaf_y leaf_members
+        set leaf_net [new_driver $block $buffer_master clock_group_$group_buffers [dict create $input_pin $driver_net] $leaf_x $leaf_y]
+        incr group_buffers
+        lappend leaves [list $leaf_net $leaf_members]
+      }
+    } else {
+      set leaves [list [list $driver_net $members]]
     }
-    if {$driver_net ne $net} {
-      foreach member $members {
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_members
+      if {$leaf_net eq $net} {
+        continue
+      }
+      foreach member $leaf_members {
         set iterm [lindex $member 2]
         $iterm disconnect
-        $iterm connect $driver_net
+        $iterm connect $leaf_net
       }
     }
   }
   incr split_gates
 }
 utl::info FLW 945 "Clock gates: $split_gates of [llength $gates] split into groups, with $copies gate copies and $group_buffers buffers."
+
+# The copies share their gate's enable and test-enable nets, which then break
+# the fan-out limit. Left to the repair of the design, those nets got chains
+# of up to six sg13g2_buf_1 (run F2, -0.66 ns into the copies' enables).
+# Where VTX_ENABLE_FANOUT is set, each such net gets a tree of
+# VTX_ENABLE_BUFFER instead: its loads are halved along the longer side of
+# their box until each group is within the limit, each group gets a buffer
+# at its centre, and the same is done to the buffers until the net's own
+# driver is within the limit. Timing repair sizes the tree afterwards.
+proc bisect_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach sink $sinks {
+    lassign $sink x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set sinks [lsort -real -index [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [bisect_sinks [lrange $sinks 0 [expr {$half - 1}]] $limit] \
+    [bisect_sinks [lrange $sinks $half end] $limit]]
+}
+
+proc net_loads {net units} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $iterm]
+    }
+  }
+  return $sinks
+}
+
+if {[info exists ::env(VTX_ENABLE_FANOUT)] && $::env(VTX_ENABLE_FANOUT) ne ""} {
+  set enable_master [[ord::get_db] findMaster $::env(VTX_ENABLE_BUFFER)]
+  foreach mterm [$enable_master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      set enable_pin [$mterm getName]
+    }
+  }
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(VTX_GATE_PATTERN) [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+          dict set enable_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  set trees 0
+  set enable_buffers 0
+  dict for {name net} $enable_nets {
+    if {[$net getSigType] in {POWER GROUND} || [llength [net_loads $net $units]] <= $::env(VTX_ENABLE_FANOUT)} {
+      continue
+    }
+    while {[llength [set sinks [net_loads $net $units]]] > $::env(VTX_ENABLE_FANOUT)} {
+      foreach members [bisect_sinks $sinks $::env(VTX_ENABLE_FANOUT)] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+          set sum_x [expr {$sum_x + [lindex $member 0]}]
+          set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        set buffer [odb::dbInst_create $block $enable_master enable_tree_$enable_buffers]
+        $buffer setLocation [expr {round($sum_x / [llength $members] * $units)}] [expr {round($sum_y / [llength $members] * $units)}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block enable_tree_${enable_buffers}_net]
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $branch
+          } elseif {[[$iterm getMTerm] getName] eq $enable_pin} {
+            $iterm connect $net
+          }
+        }
+        foreach member $members {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        incr enable_buffers
+      }
+    }
+    incr trees
+  }
+  utl::info FLW 969 "Clock gate enables: $trees nets over $::env(VTX_ENABLE_FANOUT) loads, given $enable_buffers buffers."
+}
 
 # Connect the new cells' supplies, and legalize them before the tree step,
 # which otherwise left one gate copy without a clock
