@@ -34,12 +34,13 @@ CHIP_STRAP_PITCH_ihp    := 75.6
 
 # Settings of detailed routing alone, kept here rather than in config.mk so
 # that a change to them reruns detailed routing and not the stages before it.
-# After detailed routing, route_repair.tcl removes the grid vias that markers
-# touch and routes again. ASAP7 stops each detailed route after iteration 5
-# (the end iteration counts inclusively): its markers stood still from
-# iteration 4 in runs F2 and F3, and the stubborn-tile iteration after that
-# took the router from 17 GB to over 45 GB, where it was killed.
-DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=5 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
+# ASAP7 stops after iteration 5 (the end iteration counts inclusively). Its
+# markers stood still from iteration 4 in runs F2 and F3, and the stubborn-tile
+# iteration after that grew past 45 GB and was killed. route_repair.tcl, which
+# removes the grid vias beside a marker and routes again, made ASAP7 worse in
+# run F3 (the 29 M3 spacing markers became 58), so it runs on IHP only, where
+# it finds no marker.
+DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=5
 DETAIL_ROUTE_ARGS_ihp   := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
 
 # Functional constraints of each kit

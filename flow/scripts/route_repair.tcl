@@ -1,15 +1,13 @@
 # Repair of the markers that detailed routing leaves against the power grid
 #
-# Sourced after detailed routing (POST_DETAIL_ROUTE_TCL). On ASAP7 the grid
-# joins the M2 rails to the M7 straps with a via stack at every crossing, and
-# a scan flop placed with its SE pin under a strap can only be reached on M3
-# beside the stack's M3 enclosure: the router then leaves a spacing marker
-# that no iteration removes (run F2: 27 of the 35 markers after iteration 5).
-# For each marker between a signal and a supply net, this removes the grid's
-# vias whose shape on the marker's layer touches the marker, and routes
-# again. The rail stays joined to the straps at its other crossings. The
-# removed vias are listed in the log (FLW 961), and the round stops with an
-# error when a marker has a supply net but no grid via next to it.
+# Sourced after detailed routing (POST_DETAIL_ROUTE_TCL). For each marker
+# between a signal and a supply net, this removes the grid's vias whose shape
+# on the marker's layer touches the marker, and routes again. The removed vias
+# are listed in the log (FLW 961). On ASAP7 the markers are M3 spacing between
+# the grid's M2-M7 via stacks and scan flops' SE pins under the straps, but
+# removing the stacks' M2-M3 and M3-M4 vias there doubled them in run F3 (29
+# to 58, with no wire changed by the second route), so the flow uses this on
+# IHP only.
 
 # Markers of a detailed-route report: {type {nets} layer xl yl xh yh}
 proc vtx_read_markers {file} {
