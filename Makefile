@@ -162,13 +162,22 @@ $(call results,$1)/6_final.gds: $(call results,$1)/5_route.odb
 	$(call orfs,$1) do-finish
 	$(call orfs,$1) do-gds
 
-.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1 image-final-$1
+.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 eco-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1 image-final-$1
 synth-$1: $(call results,$1)/1_synth.odb
 floorplan-$1: $(call results,$1)/2_floorplan.odb
 place-$1: $(call results,$1)/3_place.odb
 cts-$1: $(call results,$1)/4_cts.odb
 route-$1: $(call results,$1)/5_route.odb
 final-$1: $(call results,$1)/6_final.gds
+
+# Timing repair on the final database with the parasitics of the last
+# sign-off run, then the final report and the GDS again
+eco-$1:
+	@echo "== $1: timing repair on the routed database"
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF_DIR=$(CURDIR)/build/signoff_runs/vtx_tagger_$1/parasitics
+	$(call orfs,$1) do-6_final.sdc do-6_report
+	$(call orfs,$1) do-gds
 
 # Global route of the placed database, for overflow and congestion only
 groute-$1: $(call results,$1)/3_place.odb
