@@ -1,4 +1,4 @@
-include = "signoff/vtx_tagger_asap7.limits.toml"
+include = ["signoff/vtx_tagger_asap7.limits.toml", "signoff/vtx_tagger_asap7.power.toml"]
 design = "designs/vtx_tagger_asap7.json"
 
 [files]
