@@ -211,6 +211,28 @@ standard-cell area after detailed placement.
      - 57.9%
      - 1,086,722 um2
      - routing 0 markers, IR drop 0.0645%
+   * - F3
+     - 0267713
+     - IHP
+     - from synthesis, enable trees and useful skew, whole sign-off run
+     - -0.429 ns (sign-off)
+     - -4.3 ns
+     - +0.025 ns
+     - 0
+     - 58.6%
+     - 1,099,586 um2
+     - all else passes, drc included; ECO probe -0.052 ns
+   * - F3
+     - 214e978
+     - ASAP7
+     - F2 database to global route, detailed route to iteration 5, whole sign-off run
+     - +27.7 ps (sign-off)
+     - 0
+     - -1.7 ps
+     - 0
+     - 58.0%
+     - 7,647 um2
+     - 46,795 cells; 29 M3 spacing markers, 1 short, 7,447 V6 spacing
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded
@@ -224,3 +246,4 @@ in First synthesis. Run records follow.
    cts_trial
    clock_tree
    signoff_first
+   third_run
