@@ -169,5 +169,7 @@ The V6 misses are in the M2-M7 stacks, whose V6 arrays the M6-M7 connection's
 ``-cut_pitch`` does not reach. The own checks passed utilization (58.0%), the
 SLVT share (14.5%), skew (27.8 and 25.0 ps), insertion delay (269.9 and
 181.8 ps) and scan shift (33 of 33), and failed the four-state reset
-simulation on one output of 16: ``scan_out`` stays unknown after reset on the
-final ASAP7 netlist, though it is known on IHP. Its cause has not been found.
+simulation on one output of 16. On the final ASAP7 netlist ``scan_out`` reads
+11111111 after reset, where the test expects 0. ASAP7's SDFHx1 has only QN,
+so the tail flop of each chain, reset to 0, drives its output high. IHP's
+scan flops have Q, and IHP passes 16 of 16.
