@@ -92,3 +92,17 @@ min = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline frozen at RTL freeze: core 104.814 x 125.82 um (final cell area
+# 7,646 um2 at 58% utilization, 1.2 tall to 1 wide) and a die of the same
+# shape around it, 109.134 x 130.96 um, within 0.5%
+[[goal]]
+figure = "die_area_um2"
+min = 14221
+max = 14364
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.194
+max = 1.206

@@ -92,3 +92,17 @@ min = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline frozen at RTL freeze: core 1,250.40 x 1,500.66 um (final cell area
+# 1,088,038 um2 at 58% utilization, 1.2 tall to 1 wide) and a die of the same
+# shape around it, 1,258.08 x 1,508.22 um, within 0.5%
+[[goal]]
+figure = "die_area_um2"
+min = 1887974
+max = 1906949
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.194
+max = 1.206

@@ -37,9 +37,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
 # Outline fixed at RTL freeze from the final cell area, 58% utilization and
-# 1.2 tall to 1 wide (plan, Outline): 1,941 sites by 466 rows
+# 1.2 tall to 1 wide (plan, Outline): a core of 1,941 sites by 466 rows, and
+# a die of the same shape around it (109.134 x 130.96 um, 1.2 to 1), which
+# leaves 2.16 um on three sides and 2.98 um at the top
 export CORE_AREA         = 2.16 2.16 106.974 127.98
-export DIE_AREA          = 0 0 109.134 130.14
+export DIE_AREA          = 0 0 109.134 130.96
 export FOOTPRINT_TCL     = $(FLOW_COMMON_DIR)/pins.tcl
 export PIN_LAYER_EDGE_WE = M4
 export PIN_LAYER_EDGE_NS = M5
@@ -59,18 +61,20 @@ export VTX_SCAN_TAIL           = *u_counters.g_counter*.g_held.copy*
 # Clock tree: a trunk of two BUFx16f from the corner pin to the centre of
 # the loads, a tree of BUFx8 and BUFx12 from its end to the clock gates and
 # the ungated registers, all SLVT and estimated on M5. Each gate is an
-# ICGx8DC that drives its flops directly. A gate with more than 40 flops, or
-# with flops over more than 40 um, is copied to the centre of each group of at
-# most 16. The repair after the tree reads the constraints again, so it runs
-# from the hook.
+# ICGx8DC that drives its flops directly, from the centre of its flops. A gate
+# with more than 20 flops, or with flops over more than 30 um, is copied to
+# the centre of each group of at most 16 within 30 um (run F3, with 40 and 40
+# and the gates left where placement put them, had 25 flops over 28 um on one
+# gate and a clock-pin slew of 65.8 ps at typical). The repair after the tree
+# reads the constraints again, so it runs from the hook.
 export VTX_CORE_CLOCK         = clk
 export VTX_CLOCK_LAYER        = M5
 export VTX_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
 export VTX_TRUNK_STEP         = 120
 export VTX_GATE_PATTERN       = ICG*
 export VTX_GATE_CELL          = ICGx8DC_ASAP7_75t_SL
-export VTX_GATE_FANOUT        = 40
-export VTX_GATE_SPAN          = 40
+export VTX_GATE_FANOUT        = 20
+export VTX_GATE_SPAN          = 30
 export VTX_GATE_GROUP         = 16
 export VTX_GATE_BUFFERED      = 0
 export VTX_GATE_BUFFER        = BUFx12_ASAP7_75t_SL

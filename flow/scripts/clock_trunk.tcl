@@ -78,9 +78,13 @@ utl::info FLW 941 [format "Clock trunk: %d buffers over %.1f um from the pin (%.
   $stages $length $pin_x $pin_y $loads $centre_x $centre_y]
 
 # Split the flops of a gate that drives too many of them, or too far, into
-# groups along the longer side of their box: at most VTX_GATE_COPY_FLOPS flops
-# (VTX_GATE_GROUP where unset) and VTX_GATE_SPAN microns to a group. A group
-# far from the gate gets a copy of the gate at its centre. Where
+# groups by halving along the longer side of their box: at most
+# VTX_GATE_COPY_FLOPS flops (VTX_GATE_GROUP where unset) and VTX_GATE_SPAN
+# microns to a group. Each group gets a copy of the gate at its centre, and
+# the gate itself moves to the centre of the first group; a gate within both
+# limits moves to the centre of its flops. (Before run G1 a gate over the fan-out limit but
+# within the span kept all its flops, 25 flops over 28 um from one corner in
+# run F3, which broke the clock-pin slew limit.) Where
 # VTX_GATE_BUFFERED is set, every gate is split, every group gets its own copy,
 # and each copy drives one buffer for every VTX_GATE_GROUP of its flops, so
 # that each branch has the same depth. Without it, a group of more than
@@ -140,6 +144,33 @@ proc split_sinks {sinks groups units} {
   return $result
 }
 
+# Halve a list of sinks {x y iterm} at the median of the longer side of
+# their box until each group has at most a number of sinks and spans at most
+# a length (half perimeter, um); returns {x y members} for each group, at its
+# centre. Slicing along one side alone, as split_sinks does, put flops at the
+# west and the east edge into one group in run F3 (a gate copy over 160 um,
+# whose branch broke the clock-pin slew limit).
+proc bisect_groups {sinks limit span_limit units} {
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach sink $sinks {
+    lassign $sink x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $x_max - $x_min + $y_max - $y_min <= $span_limit)} {
+    return [split_sinks $sinks 1 $units]
+  }
+  set sinks [lsort -real -index [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [bisect_groups [lrange $sinks 0 [expr {$half - 1}]] $limit $span_limit $units] \
+    [bisect_groups [lrange $sinks $half end] $limit $span_limit $units]]
+}
+
 set buffer_master [[ord::get_db] findMaster $::env(VTX_GATE_BUFFER)]
 foreach mterm [$buffer_master getMTerms] {
   if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
@@ -151,6 +182,7 @@ if {[info exists ::env(VTX_GATE_COPY_FLOPS)] && $::env(VTX_GATE_COPY_FLOPS) ne "
   set copy_flops $::env(VTX_GATE_COPY_FLOPS)
 }
 set split_gates 0
+set centred_gates 0
 set copies 0
 set group_buffers 0
 foreach inst $gates {
@@ -175,9 +207,12 @@ foreach inst $gates {
   }
   set span [expr {$x_max - $x_min + $y_max - $y_min}]
   if {!$::env(VTX_GATE_BUFFERED) && [llength $sinks] <= $::env(VTX_GATE_FANOUT) && $span <= $::env(VTX_GATE_SPAN)} {
+    # A gate within both limits moves to the centre of its flops
+    lassign [lindex [split_sinks $sinks 1 $units] 0] x y
+    $inst setLocation $x $y
+    incr centred_gates
     continue
   }
-  set groups [expr {max(int(ceil(double([llength $sinks]) / $copy_flops)), int(ceil($span / $::env(VTX_GATE_SPAN))))}]
 
   # Inputs that a copy of the gate shares with it
   set gate_inputs {}
@@ -187,12 +222,12 @@ foreach inst $gates {
     }
   }
   set first 1
-  foreach group [split_sinks $sinks $groups $units] {
+  foreach group [bisect_groups $sinks $copy_flops $::env(VTX_GATE_SPAN) $units] {
     lassign $group x y members
 
     # Drive the group from a copy of the gate where the flops spread too far
     set driver_net $net
-    set copy [expr {$span > $::env(VTX_GATE_SPAN) || $::env(VTX_GATE_BUFFERED)}]
+    set copy 1
     if {$copy && $first} {
       $inst setLocation $x $y
     } elseif {$copy} {
@@ -227,7 +262,7 @@ foreach inst $gates {
   }
   incr split_gates
 }
-utl::info FLW 945 "Clock gates: $split_gates of [llength $gates] split into groups, with $copies gate copies and $group_buffers buffers."
+utl::info FLW 945 "Clock gates: $split_gates of [llength $gates] split into groups, with $copies gate copies and $group_buffers buffers; $centred_gates moved to the centre of their flops."
 
 # The copies share their gate's enable and test-enable nets, which then break
 # the fan-out limit. Left to the repair of the design, those nets got chains
