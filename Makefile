@@ -162,7 +162,7 @@ $(call results,$1)/6_final.gds: $(call results,$1)/5_route.odb
 	$(call orfs,$1) do-finish
 	$(call orfs,$1) do-gds
 
-.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 eco-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1 image-final-$1
+.PHONY: grid-check-$1 synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 eco-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1 image-final-$1
 synth-$1: $(call results,$1)/1_synth.odb
 floorplan-$1: $(call results,$1)/2_floorplan.odb
 place-$1: $(call results,$1)/3_place.odb
@@ -178,6 +178,18 @@ eco-$1:
 	  ECO_SPEF_DIR=$(CURDIR)/build/signoff_runs/vtx_tagger_$1/parasitics
 	$(call orfs,$1) do-6_final.sdc do-6_report
 	$(call orfs,$1) do-gds
+
+# GDS of the floorplan's power grid alone, streamed like the final GDS into
+# the grid flow variant, and the rule deck run on it, so that the grid is
+# seen to break no rule before a whole run
+grid-check-$1: $(call results,$1)/2_floorplan.odb
+	@mkdir -p $(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/grid
+	$(call orfs,$1) FLOW_VARIANT=grid run RUN_SCRIPT=$(CURDIR)/flow/scripts/grid_def.tcl RUN_LOG_NAME_STEM=2_9_grid_def \
+	  GRID_DATABASE=$(call results,$1)/2_floorplan.odb
+	$(call orfs,$1) FLOW_VARIANT=grid do-klayout do-gds-merged
+	sed -e 's|^gds = .*|gds = "$(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/grid/6_1_merged.gds"|' \
+	  -e 's|^odb = .*|odb = "$(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/grid/2_9_grid.odb"|' signoff/vtx_tagger_$1.toml > $(call work,$1)/grid_check.toml
+	signoff run $(call work,$1)/grid_check.toml --only drc -j 4 --out $(CURDIR)/build/signoff_runs/grid_$1
 
 # Global route of the placed database, for overflow and congestion only
 groute-$1: $(call results,$1)/3_place.odb

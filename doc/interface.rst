@@ -146,6 +146,12 @@ Ports
 Hold ``scan_en`` low in functional operation. The scan inputs are not read in
 the RTL.
 
+Every ``scan_out`` bit is 0 after reset on both kits. Each chain ends on a
+register that resets to 0, and ``scan_out`` presents that register's true
+value. ASAP7's scan flop has only an inverted output, so on ASAP7 the chain's
+last flop drives ``scan_out`` through an inverter, and the data inverts at each
+stage along the chain.
+
 Records
 -------
 

@@ -150,7 +150,10 @@ Full scan uses eight chains of equal length, stitched by location after global
 placement. A lockup latch joins a chain where it passes from the ``clk`` domain
 to the ``pclk`` domain, and no chain ends on a synchronizer's first stage. The
 scan ports are declared in the RTL, with ``scan_out`` tied low there, so the
-RTL, the netlist and the LEF have the same ports.
+RTL, the netlist and the LEF have the same ports. Each chain ends on a register
+that resets to 0, and ``scan_out`` presents its true value, so every
+``scan_out`` is 0 after reset on both kits. ASAP7's scan flop (SDFHx1) has only
+QN, so there an inverter sits between the last flop and the port.
 
 Clocking
 --------
