@@ -247,3 +247,4 @@ in First synthesis. Run records follow.
    clock_tree
    signoff_first
    third_run
+   backpressure
