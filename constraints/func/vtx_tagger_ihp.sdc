@@ -28,8 +28,12 @@ if {![info exists ::env(VTX_SCAN_EN_FREE)] || $::env(VTX_SCAN_EN_FREE) ne "1"} {
   set_false_path -hold -from [get_ports scan_en]
 }
 
-# Drive and load every port as the neighbouring block does
-set_driving_cell -lib_cell $port_driver [all_inputs]
+# Drive and load every port as the neighbouring block does. The timing
+# views are written with VTX_NO_DRIVING_CELL set to 1, because
+# write_timing_model would count the clock port's driver into every arc.
+if {![info exists ::env(VTX_NO_DRIVING_CELL)] || $::env(VTX_NO_DRIVING_CELL) ne "1"} {
+  set_driving_cell -lib_cell $port_driver [all_inputs]
+}
 set_load $port_load [all_outputs]
 
 # Count port delays from the mean clock arrival at the registers
