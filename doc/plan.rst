@@ -146,8 +146,11 @@ Every clock gate opens on its enable, on its domain's synchronized reset and on
 ``scan_en``. The synchronous reset then reaches every gated register even when
 ``m_tag_ready`` is low, and scan shift reaches every flop.
 
-Full scan uses eight chains of equal length, stitched by location after global
-placement. A lockup latch joins a chain where it passes from the ``clk`` domain
+Full scan uses eight chains of equal length, stitched after global placement.
+A chain keeps the flops of one clock net (a clock gate's gated clock, or the
+free clock) together and in location order, so a scan hop changes clock net
+only where a group ends, in about 400 of the 9,418 hops. A chain changes clock
+domain at most twice. A lockup latch joins a chain where it passes from the ``clk`` domain
 to the ``pclk`` domain, and no chain ends on a synchronizer's first stage. The
 scan ports are declared in the RTL, with ``scan_out`` tied low there, so the
 RTL, the netlist and the LEF have the same ports. Each chain ends on a register

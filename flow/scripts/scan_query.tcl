@@ -47,6 +47,28 @@ proc trace_source {net} {
   return none
 }
 
+# Follow a clock net back through buffers to the net that a clock gate or
+# the clock port drives, which is the register's clock group
+proc gated_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMTerm] getName] eq "GCLK"} {
+      break
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $net
+}
+
 # Name the clock port that clocks a register
 proc clock_domain {inst clock_pin} {
   set source [trace_source [[$inst findITerm $clock_pin] getNet]]

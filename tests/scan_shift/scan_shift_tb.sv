@@ -12,7 +12,7 @@ module vtx_scan_shift_tb;
   string chain_file = "chains.txt";
   int    length [CHAINS];
   int    lockups [CHAINS];
-  int    inversions [CHAINS];
+  int    held_inversions [CHAINS];
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -100,7 +100,7 @@ module vtx_scan_shift_tb;
       $finish;
     end
     for (int i = 0; i < CHAINS; i++) begin
-      if ($fscanf(file, "%d %d %d %d", chain, length[i], lockups[i], inversions[i]) != 4 || chain != i) begin
+      if ($fscanf(file, "%d %d %d %d", chain, length[i], lockups[i], held_inversions[i]) != 4 || chain != i) begin
         $display("FAIL %s has no line for chain %0d", chain_file, i);
         $finish;
       end
@@ -154,10 +154,12 @@ module vtx_scan_shift_tb;
     return count;
   endfunction
 
-  // Compare a chain's output with its input delayed by the chain length,
-  // else report the delay that the output does follow
+  // Compare a chain's output with its input delayed by the chain length and
+  // inverted as the traced chain inverts it into its last flop, because
+  // scan_out presents that flop's true value. Else report the delay that
+  // the output does follow.
   function automatic void judge(int chain);
-    bit invert = inversions[chain][0];
+    bit invert = held_inversions[chain][0];
     int wrong = misses(chain, length[chain], invert);
     int compared = seen[chain].size() - length[chain];
     string note = "";

@@ -97,7 +97,8 @@ proc reach {net inversions depth} {
 }
 
 # Follow every chain from its scan input to a scan output. A flop output
-# named QN or Q_N inverts.
+# named QN or Q_N inverts. The shift expects the data that the last flop
+# holds, because scan_out must present that flop's true value.
 set chain_count [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[\d+\]$}]]
 set table [open $out/chains.txt w]
 set on_chains 0
@@ -107,6 +108,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops 0
   set lockups 0
   set inversions 0
+  set held 0
   set end ""
   set last ""
   set problem ""
@@ -136,6 +138,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         set visited([$object getName]) $chain
         set last [$object getName]
+        set held $inversions
         incr flops
         foreach output [$object getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -149,13 +152,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$problem eq "" && $end != $chain} {
     set problem "ends at scan_out\[$end\]"
   }
+  set after [expr {$inversions - $held}]
+  if {$problem eq "" && $after % 2 != 0} {
+    set problem "scan_out\[$chain\] shows its last flop $last inverted ($after inversions after the flop)"
+  }
   if {$problem eq ""} {
-    puts "PASS chain $chain: $flops flops, $lockups lockup latches, $inversions inversions, scan_in\[$chain\] to scan_out\[$chain\], last flop $last"
+    puts "PASS chain $chain: $flops flops, $lockups lockup latches, $held inversions to the last flop $last and $after after it to scan_out\[$chain\]"
   } else {
     puts "FAIL chain $chain: $problem"
   }
   incr on_chains $flops
-  puts $table "$chain $flops $lockups $inversions"
+  puts $table "$chain $flops $lockups $held"
 }
 close $table
 
