@@ -282,6 +282,69 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $order
 }
 
+# Put each synchronizer's first stage right ahead of its second stage, so
+# that its output feeds that one flop alone. Run G1 stitched a first stage
+# into another flop through a lockup latch, which the crossing check fails.
+# Where the two stages sit in different chains, the first stage trades
+# places with the flop ahead of the second, which keeps the lengths.
+set driven {}
+foreach flop $flops {
+  set source [trace_source [[[dict get $flop inst] findITerm $data_pin] getNet]]
+  if {[lindex $source 0] eq "inst"} {
+    dict lappend driven [[lindex $source 1] getName] $flop
+  }
+}
+proc chain_place {chains name} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set index [lsearch -exact [lmap flop [lindex $chains $chain] {[dict get $flop inst] getName}] $name]
+    if {$index >= 0} {
+      return [list $chain $index]
+    }
+  }
+  utl::error FLW 981 "Flop $name is in no chain."
+}
+set paired 0
+foreach flop $flops {
+  if {![dict get $flop capture]} {
+    continue
+  }
+  set name [[dict get $flop inst] getName]
+  set seconds [expr {[dict exists $driven $name] ? [dict get $driven $name] : {}}]
+  if {[llength $seconds] != 1} {
+    utl::error FLW 982 "Synchronizer stage $name drives [llength $seconds] flops, not one."
+  }
+  set second [lindex $seconds 0]
+  set second_name [[dict get $second inst] getName]
+  lassign [chain_place $chains $name] first_chain first_index
+  lassign [chain_place $chains $second_name] second_chain second_index
+  if {$first_chain == $second_chain && $first_index == $second_index - 1} {
+    continue
+  }
+  if {$first_chain == $second_chain} {
+    set order [lreplace [lindex $chains $first_chain] $first_index $first_index]
+    set second_index [lsearch -exact [lmap item $order {[dict get $item inst] getName}] $second_name]
+    lset chains $first_chain [linsert $order $second_index $flop]
+  } else {
+    if {$second_index == 0} {
+      utl::error FLW 983 "Synchronizer stage $second_name heads chain $second_chain."
+    }
+    set swapped [lindex $chains $second_chain [expr {$second_index - 1}]]
+    if {[dict get $swapped capture] || $second_index - 1 == 0} {
+      utl::error FLW 984 "Cannot move [[dict get $swapped inst] getName] to make room for $name."
+    }
+    lset chains $first_chain $first_index $swapped
+    lset chains $second_chain [expr {$second_index - 1}] $flop
+  }
+  incr paired
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  if {[dict get [lindex $order 0] clock] ne $main_clock || [dict get [lindex $order end] capture]} {
+    utl::error FLW 985 "Chain $chain no longer starts on $main_clock or ends on a synchronizer after pairing."
+  }
+}
+utl::info FLW 986 "Scan stitch: $paired synchronizer first stages moved ahead of their second stage."
+
 # Return the net on an instance pin, making one when the pin is free
 proc pin_net {block iterm name} {
   set net [$iterm getNet]
