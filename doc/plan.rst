@@ -166,7 +166,7 @@ Clocking
 buffers from the corner pin to the centre of the clock loads, one every 120 um
 on ASAP7 and 700 um on IHP. From the trunk's end the tree step builds one tree
 to the clock gates and the ungated registers, and nothing below the gates. The
-clock wires are estimated on M5 and Metal4, where the trunk and tree run.
+clock wires are estimated on M5 on ASAP7, where the trunk and tree run, and with the fitted wire RC on IHP.
 
 .. list-table::
    :header-rows: 1

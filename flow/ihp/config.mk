@@ -30,6 +30,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Timing corners
 export CORNERS = slow fast
 
+# Wire RC fitted to sign-off's extraction of run F3 (clock wires too, so the
+# tree keeps no layer figure of its own). The platform's figures read the
+# global-routed layout 0.12 ns better than extraction at the slow corner.
+export LAYER_PARASITICS_FILE = $(FLOW_KIT_DIR)/wire_rc.tcl
+
 # Floorplan
 # Outline fixed at RTL freeze from the final cell area, 58% utilization and
 # 1.2 tall to 1 wide (plan, Outline): 2,605 sites by 397 rows
@@ -60,7 +65,7 @@ export VTX_SCAN_TAIL         = *u_counters.g_counter*.g_held.copy*
 
 # Clock tree: a trunk of sg13g2_buf_16 from the corner pin to the centre of
 # the loads, then a tree of sg13g2_buf_4 and sg13g2_buf_8 from its end to the
-# clock gates and the ungated registers, estimated on Metal4. The fan-out limit
+# clock gates and the ungated registers. The fan-out limit
 # of 8 holds on clock nets too, so the flops of each gate are split into groups
 # of at most 8, each with its own copy of the gate and one sg13g2_buf_8. Every
 # branch then has the same depth. The copies' shared enables get their own
@@ -71,7 +76,7 @@ export VTX_SCAN_TAIL         = *u_counters.g_counter*.g_held.copy*
 # tree's list, because the tree step skips a net that a listed buffer already
 # drives.
 export VTX_CORE_CLOCK         = clk
-export VTX_CLOCK_LAYER        = Metal4
+export VTX_CLOCK_LAYER        =
 export VTX_TRUNK_BUFFER       = sg13g2_buf_16
 export VTX_TRUNK_STEP         = 700
 export VTX_GATE_PATTERN       = sg13g2_slgcp*

@@ -1,8 +1,11 @@
 # Clock trunk and tree setup
 
-# Set the clock wires' RC to the trunk's layer, because the platform's figure
-# stands for a thin lower layer and overstates the tree's wire delay
-set_wire_rc -clock -layer $::env(VTX_CLOCK_LAYER)
+# Set the clock wires' RC to the trunk's layer where the kit has no fitted
+# wire RC, because the platform's figure stands for a thin lower layer and
+# overstates the tree's wire delay
+if {[info exists ::env(VTX_CLOCK_LAYER)] && $::env(VTX_CLOCK_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(VTX_CLOCK_LAYER)
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

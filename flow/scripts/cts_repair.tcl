@@ -74,7 +74,9 @@ source $::env(FLOW_COMMON_DIR)/clock_balance.tcl
 # count from the mean clock arrival and not from the ideal clock
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
-set_wire_rc -clock -layer $::env(VTX_CLOCK_LAYER)
+if {[info exists ::env(VTX_CLOCK_LAYER)] && $::env(VTX_CLOCK_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(VTX_CLOCK_LAYER)
+}
 estimate_parasitics -placement
 
 source $::env(FLOW_COMMON_DIR)/clock_skew.tcl

@@ -2,6 +2,12 @@
 
 # Read the constraints again, with the bounds on the chains' clock hops
 read_sdc $::env(FUNC_SDC_FILE)
+
+# Restore the kit's fitted wire RC, since the detailed placement step reads
+# the platform's figures again just ahead of this hook
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 estimate_parasitics -placement
 
 # Size up and buffer the drivers of long nets. Placement runs only the
