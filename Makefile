@@ -254,3 +254,4 @@ signoff:
 .PHONY: test
 test:
 	scripts/test.sh
+include flow/views.mk

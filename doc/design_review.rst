@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that such a case showed, with the change made and the test or run that covers
-it. A later review of the plan added the rows R2-1 to R2-3. The last column
+it. A later review of the plan added the rows R2-1 to R2-3, and a review of
+the records of run F3 the rows R3-1 to R3-5. The last column
 names testbench runs by their plusargs and flow runs by their name in the runs
 table. Every testbench run named here passes on the RTL of both levels (CI).
 
@@ -123,3 +124,38 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
      - The restart rule covers the sorter too: it discards its open event at
        a core reset. The first output beat after a core reset opens an event.
      - ``test=core_reset``
+   * - R3-1
+     - The ASAP7 figures come from a database reused from run F2 up to global
+       routing, so no ASAP7 figure shows the flow from synthesis.
+     - moderate
+     - Every run since F3 starts from synthesis, and the closing figures
+       come from one commit built from synthesis on both kits.
+     - Runs G1 and G2 (ASAP7 from synthesis, whole sign-off runs). The
+       closing run of both kits from one commit: not run yet
+   * - R3-2
+     - The timing ECO reads a sign-off run's parasitics, so the routed
+       database cannot be built without a sign-off run in between.
+     - moderate
+     - The ECO extracts the layout itself with sign-off's rules and corners,
+       as a stage of the flow with its own database and digest.
+     - ECO probe on a copy of F3: its start slack equals sign-off's
+       (-0.4286 ns). The stage in ``make``: not committed yet
+   * - R3-3
+     - The ASAP7 die is 1.19 tall to 1 wide, while the outline is 1.2 to 1.
+     - moderate
+     - The die keeps the core and takes its shape (109.134 x 130.96 um).
+     - Runs G1 and G2, sign-off goal ``die_aspect`` 1.200
+   * - R3-4
+     - 12% of the ASAP7 cells are hold buffers on scan hops between flops of
+       different clock gates.
+     - moderate
+     - Chains keep each clock net's flops together in location order.
+     - Run G2: 1,667 hold buffers at the tree stage, against 4,288 with the
+       old order on the same scripts
+   * - R3-5
+     - ``scan_out`` after reset is unspecified and differs between the kits.
+     - minor
+     - The specification states 0 after reset on both kits, and an inverter
+       presents the ASAP7 tail flop's true output.
+     - Four-state reset simulation of G2's final ASAP7 netlist (16 of 16),
+       scan shift test on G2 (33 of 33)

@@ -267,11 +267,13 @@ rounded to whole sites and rows.
    * - Core width by height
      - 104.814 um by 125.82 um
      - 1,250.40 um by 1,500.66 um
-   * - Die, with the ring margin
-     - 109.134 um by 130.14 um
+   * - Die, of the core's shape
+     - 109.134 um by 130.96 um
      - 1,258.08 um by 1,508.22 um
 
-These cores are 9% (ASAP7) and 9% (IHP) larger than the ones that 58% of the
+The die has the core's shape, 1.2 tall to 1 wide, so the ASAP7 die leaves
+2.16 um on three sides and 2.98 um at the top. These cores are 9% (ASAP7) and
+9% (IHP) larger than the ones that 58% of the
 synthesized area gave, because the clock tree, the gate copies and the hold
 buffers grow the cell area by that much after placement.
 

@@ -233,6 +233,50 @@ standard-cell area after detailed placement.
      - 58.0%
      - 7,647 um2
      - 46,795 cells; 29 M3 spacing markers, 1 short, 7,447 V6 spacing
+   * - G1
+     - af42b17
+     - ASAP7
+     - from synthesis, narrow grid stacks, die of the core's shape, whole sign-off run
+     - +13.3 ps (sign-off)
+     - 0
+     - +5.6 ps
+     - 0
+     - 59.5%
+     - 7,844 um2
+     - 3 router markers, 1 V1.S.2; crossing fails at a scan hop
+   * - G1
+     - af42b17
+     - IHP
+     - from synthesis, gates split by halving, slack run only
+     - -0.355 ns (sign-off)
+     - -4.3 ns
+     - +0.032 ns
+     - 0
+     - 
+     - 
+     - 80 endpoints miss
+   * - G2
+     - ae428be
+     - ASAP7
+     - from synthesis, chains by clock net, whole sign-off run
+     - +18.2 ps (sign-off)
+     - 0
+     - +5.1 ps
+     - 0
+     - 58.0%
+     - 7,646 um2
+     - 43,275 cells; routing and LVS pass; 1 V1.S.2; 5 SE pins 1.4 ps over the slew limit
+   * - G2
+     - 33122eb
+     - IHP
+     - from synthesis, fitted wire RC; global route
+     - -0.40 ns at global route
+     - -4.5 ns
+     - 
+     - 0
+     - 
+     - 
+     - routing in progress
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded
@@ -248,3 +292,4 @@ in First synthesis. Run records follow.
    signoff_first
    third_run
    backpressure
+   closure

@@ -1,0 +1,363 @@
+Closure runs
+============
+
+Run F3 left IHP open on setup and ASAP7 open on its grid, one port hold path,
+clock slew and the scan_out reset value. The runs below take each class at its
+cause. Every run starts from synthesis with no database of an earlier run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Kits
+     - What changed
+   * - G1
+     - af42b17
+     - ASAP7, IHP
+     - ASAP7 die of the core's shape, narrow grid stacks, clock gates split
+       by halving and centred on their flops
+   * - G2
+     - ae428be (ASAP7), 33122eb (IHP)
+     - ASAP7, IHP
+     - scan chains by clock net, ``scan_out`` through an inverter on ASAP7,
+       synchronizer stages paired in the chains; IHP with the fitted wire RC
+
+ASAP7 power grid
+----------------
+
+pdngen built each M2-M7 stack under an M7 strap with a 0.52 um M3 bar across
+the strap at every rail, and its V6 arrays kept the default cut pitch. The bar
+blocked three M3 tracks a row and covered the SE pins of scan flops, and the
+V6 cuts stood 34 nm apart where the deck wants 45. The stack connection now
+has two cut columns and a 78 nm cut pitch on every via layer::
+
+   add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.078 0.078}
+
+``make grid-check-asap7`` streams the floorplan's grid alone (the unplaced
+cells removed from a copy of the database) and runs the deck on it with
+``signoff run --only drc``. It fails on F3's floorplan and passes on G1's::
+
+   F3:  fail rule/V6.S.1-2-3: 7303 of 'Min. spacing between V6 : 45nm'
+   G1:  PASS  drc          3 of 3 items passed, 146 s
+
+The deck ran on 36 of the die's 154 windows in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3
+     - G1
+     - G2
+   * - Router markers at the end
+     - 29 M3 spacing, 1 M2 short
+     - 2 M3 spacing, 1 M3 short, each to a supply net
+     - 0
+   * - DRC deck, judged markers
+     - 7,447 (V6.S.1-2-3)
+     - 1 (V1.S.2)
+     - 1 (V1.S.2)
+   * - Static IR drop
+     - 0.742%
+     - 1.287%
+     - 1.305%
+
+IR drop rose with the narrower stacks and stays within the specification's
+2%.
+
+ASAP7 clocks and hold
+---------------------
+
+In F3 19 clock pins broke the 60 ps slew limit at typical, worst at
+``u_row[26]...value[41]``. Its gate drove 25 flops over 28 um from one corner
+of their box, since the trunk script split a gate only above 40 flops or
+40 um and left an unsplit gate where placement had put it. Another copy held
+6 shower-input flops 160 um apart, because groups were sliced along one side
+of the box. Gates are now split by halving at 20 flops or 30 um, and every
+gate sits at the centre of its flops. G1 had 411 to 415 gate copies and a
+clock-pin slew of 25.6 ps (F3 65.8 ps). Skew and insertion delay at slow were
+47.1 ps and 262.8 ps (own check, G1).
+
+Scan hops between flops of different clock gates need hold delay, since the
+gates' arrivals differ. The stitcher now keeps each clock net's flops
+together in location order. The counts come from the tree stage of probes on
+F3's placement and of G2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3
+     - Old stitcher, G1 scripts
+     - New stitcher
+   * - Hops across clock nets, at stitching (of 9,418)
+     - 7,429
+     - 7,429
+     - 398
+   * - Hold buffers at the tree stage
+     - 5,187 (and 550 at global route)
+     - 4,288 (G1: 4,215)
+     - 1,667 (G2: 1,667)
+   * - Hold buffer area
+     - 378.1 um2
+     - 312.6 um2
+     - 121.5 um2
+   * - Hold buffer power, slow and fast
+     - 0.377, 0.626 mW
+     - 0.293, 0.486 mW
+     - 0.105, 0.174 mW
+   * - Lockup latches
+     - 6
+     - 6
+     - 2 to 4
+
+The buffer power is a placement estimate with default activity and
+``scan_en`` low. The scan hops' wire grew by 39% (16,314 to 22,756 um).
+
+G1 failed the crossing check, which F3 passed::
+
+   fail synchroniser/u_apb_bridge.req$*: ... stage 1 of 2 (u_config.u_req_sync.stage1)
+        must feed one flip-flop of its own clock and nothing else, and feeds
+        scan_lockup_6_580, u_config.u_req_sync.q
+
+The old stitcher put a synchronizer's first stage anywhere in a chain, and F3
+passed by the order that placement happened to give. The stitcher now moves
+each first stage right ahead of its own second stage. In G2 four stages moved.
+
+The F3 hold miss (-1.7 ps at the fast corner, ``s_shower_tlast`` into the
+shower beat register) did not recur in G1, which passed hold at +5.6 ps.
+
+scan_out after reset
+--------------------
+
+ASAP7's scan flop has only QN, so each chain's tail flop, reset to 0, drove
+``scan_out`` high. The specification now states that every ``scan_out`` is 0
+after reset on both kits (Interface, Ports), and the stitcher puts an
+inverter between the tail's QN and the port. The scan shift test follows the
+traced polarity. It fails on F3's database, which has no inverter (32 of 33
+items), and on a copy with a second inverter (4 of 33). The four-state reset
+test passed 16 of 16 on a netlist written from the probe's tree-stage
+database. G1 was built before the change and still failed it (15 of 16).
+
+IHP setup
+---------
+
+F3 missed setup at the slow corner by 0.429 ns on 52 endpoints. The ten worst
+paths all ran from a lane's z0 or t0 copy into stage 6 of the tag encoder,
+with 12 to 15 cells, mostly sg13g2_buf_1 and two-input gates of drive 1. The
+lengths are the half perimeter of each net on the path, from
+``flow/scripts/worst_paths.tcl`` with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Start
+     - Cells
+     - Net half perimeter
+   * - 1
+     - -0.429 ns
+     - ``g_lane[1]...g_copy[3].q[3]``
+     - 14
+     - 1,064 um
+   * - 2
+     - -0.384 ns
+     - ``g_lane[1]...g_copy[1].q[9]``
+     - 12
+     - 1,522 um
+   * - 3
+     - -0.232 ns
+     - ``g_lane[1]...g_copy[3].q[14]``
+     - 15
+     - 1,313 um
+   * - 4 to 10
+     - -0.225 to -0.173 ns
+     - copies of lanes 1 and 2
+     - 12 to 16
+     - 1,100 to 1,600 um
+
+The flow's repair stopped short because its estimates read the layout
+better than sign-off. Three fixes went in, each judged before routing.
+
+*Data-flow placement.* ``flow/scripts/place_dataflow.tcl`` moved each copy to
+the centre of the rows it serves and each match register beside its
+comparators. On a copy of F3 placed setup at slow fell from -0.139 ns to
+-1.276 ns, and -1.380 ns after the tree. Each copy's driving net then spans
+the die from the lane, and the match registers of one row band land in one
+spot, which moves the distance onto the encoder paths. The stages around the
+compare had +0.101 ns (into the copies) and +0.048 ns (encoder) at F3's
+sign-off, so moving registers cannot recover 0.429 ns. The script is kept but
+not hooked into the flow. The pictures show the copies (green) and match
+registers (yellow) before and after.
+
+.. image:: images/vtx_tagger_ihp_f3_registers.png
+   :width: 45%
+
+.. image:: images/vtx_tagger_ihp_dataflow_trial.png
+   :width: 45%
+
+*Wire RC fitted to sign-off's extraction.* The platform's ``setRC.tcl`` gives
+the cuts 2 ohms where the technology LEF gives 20, and Metal2 2.5 ohm/um where
+the extraction rules give 0.44. ``flow/scripts/fit_wire_rc.py`` extracts F3's
+final database as sign-off does (IHP capacitance x1.12 at slow) and fits the
+placement and global-route estimates of the same nets to it. The result is
+``flow/ihp/wire_rc.tcl``, used by every stage. ASAP7 keeps the platform's
+figures, which were already close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit, estimate
+     - Capacitance before
+     - Capacitance after
+     - Wire delay before
+     - Wire delay after
+   * - IHP, global route
+     - 1.01 (1.34)
+     - 1.00 (1.30)
+     - 0.80 (1.47)
+     - 1.00 (1.37)
+   * - IHP, placement
+     - 0.93 (1.18)
+     - 1.00 (1.27)
+     - 0.71 (1.77)
+     - 1.00 (1.93)
+   * - ASAP7, global route
+     - 1.02 (1.32)
+     - 1.00 (1.30)
+     - 1.06 (1.62)
+     - 1.00 (1.58)
+
+The figures are the estimate over the extraction, median and 90th percentile,
+on signal nets over 50 um (IHP) or 10 um (ASAP7) and the nets of the 200
+worst paths. On F3's global-routed database the fitted values read setup at
+-0.399 ns against -0.429 ns extracted, where the platform's read -0.305 ns.
+The clock scripts' own layer figure on IHP read 1.64 of the extracted clock
+wire delay, so IHP now takes the fitted clock values too.
+
+*Timing ECO with sign-off's extraction.* The ECO extracts the routed database
+itself, with sign-off's rules and capacitance scales at each corner, repairs
+setup and then hold, and routes the touched nets again. On a copy of F3 its
+own start figures equal sign-off's (setup -0.4286 ns at slow). It ended at
+-0.0224 ns on 6 endpoints, and a sign-off slack run on the result read the
+same -0.0224 ns. The worst paths then run from the vertex input's beat
+register into the vertex rows (33 cells, 1,900 to 2,500 um), and the copies
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage
+     - Global route
+     - Sign-off, slow
+   * - F3
+     - -0.274 ns
+     - 
+     - -0.429 ns, 52 endpoints
+   * - G1
+     - -0.386 ns
+     - -0.32 ns, TNS -47.0 ns
+     - -0.355 ns, 80 endpoints (slack run only)
+   * - G2, fitted wire RC
+     - -0.491 ns
+     - -0.40 ns, TNS -4.5 ns
+     - not run yet
+   * - ECO on a copy of F3
+     - 
+     - 
+     - -0.022 ns, 6 endpoints (slack run only)
+
+*A register on the broadcast, prepared and not taken.* The plan leaves room
+for one register on the z0 and t0 broadcast. A trial on the branch
+``broadcast-stage`` (e195ef5) replaces the four copies of each lane with eight
+group registers, one for each four vertex rows, and moves the list copy to the
+advance that loads them. Latency becomes 10 cycles. Every testbench run passes
+on both kits, a list copy one cycle early or late fails all 11 runs, and IHP
+coverage and mutants stay as before. In a placement and global-route trial the
+compare path had +0.084 ns at global route, but IHP synthesis grew by 399
+flops and 3.2% of area, and utilization after global route was 60.6%, outside
+the specification's 58% within 1 point. It has had no review of the changed
+plan. It stays out of the design while the fitted wire RC and the ECO close
+the miss at the frozen outline.
+
+With the fitted values the tree and global-route stages read close to
+sign-off, and the misses fall from 80 endpoints to a few. The ECO is not yet
+a stage of the flow that ``make`` runs, and G2 has not been through it.
+
+ASAP7 in run G2
+---------------
+
+G2 ran from synthesis to GDS at ae428be without the ECO, and then through a
+whole sign-off run and the own checks (``scripts/signoff.sh asap7``). The
+verdict line, with the pending list of that commit::
+
+   SIGNOFF FAIL vtx_tagger_asap7 (not signed off): 20 passed; failed: routing,
+   lvs, slack, clocks, electrical, goals; open: drc, record
+
+Routing, LVS, slack, clocks and goals fail only because their pending rows
+had nothing left to cover, and those rows are now removed. What remains:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst u_row[23].u_vertex_row.g_slot[2].u_slot.
+        g_group[0].value[0]$_DFF_P_/SE 0.3214 ns (at most 0.32)
+   fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1
+        instances-both with a 5 nm M2 end-cap : 23nm' at (63.29, 3.41)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3
+     - G2
+   * - Setup at slow, hold at fast (sign-off)
+     - +27.7 ps, -1.7 ps
+     - +18.2 ps, +5.1 ps
+   * - Clock-pin slew at typical
+     - 65.8 ps
+     - 24.9 ps
+   * - Skew and insertion delay at slow (own check)
+     - 27.8 ps, 269.9 ps
+     - 49.7 ps, 264.6 ps
+   * - Utilization (own check), cells
+     - 58.0%, 46,795
+     - 58.0%, 43,275
+   * - Die, aspect
+     - 109.134 x 130.14 um, 1.192
+     - 109.134 x 130.96 um, 1.200
+   * - Power at sign-off's corner, of which clock
+     - 11.50 mW, 4.56 mW
+     - 14.50 mW, 7.64 mW
+   * - Scan shift, four-state reset (own checks)
+     - 33 of 33, 15 of 16
+     - 33 of 33, 16 of 16
+
+Clock power rose by 3.1 mW. G2 has 411 gate copies where F3 had 24, and each
+copy's clock pin is a sink of the tree. The split at 20 flops or 30 um is
+finer than the slew limit needs, since centring a gate on its flops alone
+takes away the long branch of F3's worst gate. A coarser split with centring
+has not been tried.
+
+.. image:: images/vtx_tagger_asap7_g2_final.png
+   :width: 300
+
+The routed ASAP7 layout of G2, with the flops of each unit coloured: vertex
+rows green, lanes yellow, configuration cyan, tag encoders magenta, shower
+input red, tag output blue, vertex input purple.
+
+What failed or was not run
+--------------------------
+
+- G1's ASAP7 whole sign-off run failed crossings (the synchronizer above) and
+  left 3 router markers and 1 V1.S.2 marker. The four-state test failed
+  15 of 16 (built before the inverter). Its utilization was 59.5% with 4,215
+  hold buffers, and G2's stitcher brought it to 58.0%.
+- G2's ASAP7 run left 5 scan-enable pins 1.4 ps over the slew limit and one
+  V1.S.2 marker, which the router does not check.
+- IHP G1 and the ECO probe had slack runs only. No IHP run since F3 has had a
+  whole sign-off run.
+- The closing run, one ``make signoff`` from a clean checkout at one commit
+  with the ECO as a stage, has not been run.
