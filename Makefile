@@ -116,6 +116,12 @@ $(call stamps,$1)/detail.sum: FORCE
 	@echo "$(DETAIL_ROUTE_ARGS_$1)" >> $$@.new
 	$$(update_if_changed)
 
+$(call stamps,$1)/eco.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(call digest,flow/$1/config.mk flow/scripts/eco_repair.tcl flow/scripts/extract_corners.tcl flow/scripts/final_report.tcl) > $$@.new
+	@echo "$(DETAIL_ROUTE_ARGS_$1)" >> $$@.new
+	$$(update_if_changed)
+
 # Point the flow at the repository's constraints
 $(call work,$1)/constraints_func.sdc: FORCE
 	@mkdir -p $$(@D)
@@ -156,10 +162,16 @@ $(call results,$1)/5_route.odb: $(call results,$1)/5_1_grt.odb $(call stamps,$1)
 	@echo "== $1: detailed routing"
 	$(call orfs,$1) $(DETAIL_ROUTE_ARGS_$1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final report and database, then the GDS
-$(call results,$1)/6_final.gds: $(call results,$1)/5_route.odb
+# Timing repair on the routed database, with parasitics extracted as for
+# sign-off, and its nets routed again with the detailed-route settings
+$(call results,$1)/6_1_fill.odb: $(call results,$1)/5_route.odb $(call stamps,$1)/eco.sum
+	@echo "== $1: timing repair on the routed database"
+	$(call orfs,$1) $(DETAIL_ROUTE_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+# Final report and database, then the GDS
+$(call results,$1)/6_final.gds: $(call results,$1)/6_1_fill.odb
 	@echo "== $1: final database and GDS"
-	$(call orfs,$1) do-finish
+	$(call orfs,$1) do-6_final.sdc do-6_report
 	$(call orfs,$1) do-gds
 
 .PHONY: grid-check-$1 synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 eco-$1 groute-$1 image-$1 check-$1 final-area-$1 clock-check-$1 power-sources-$1 image-final-$1
@@ -169,15 +181,7 @@ place-$1: $(call results,$1)/3_place.odb
 cts-$1: $(call results,$1)/4_cts.odb
 route-$1: $(call results,$1)/5_route.odb
 final-$1: $(call results,$1)/6_final.gds
-
-# Timing repair on the final database with the parasitics of the last
-# sign-off run, then the final report and the GDS again
-eco-$1:
-	@echo "== $1: timing repair on the routed database"
-	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_DIR=$(CURDIR)/build/signoff_runs/vtx_tagger_$1/parasitics
-	$(call orfs,$1) do-6_final.sdc do-6_report
-	$(call orfs,$1) do-gds
+eco-$1: $(call results,$1)/6_1_fill.odb
 
 # GDS of the floorplan's power grid alone, streamed like the final GDS into
 # the grid flow variant, and the rule deck run on it, so that the grid is
@@ -247,7 +251,7 @@ check-placed: check-asap7 check-ihp
 
 # Whole sign-off of both levels and the project's own checks of the final layouts
 .PHONY: signoff
-signoff:
+signoff: final-all
 	scripts/signoff.sh
 
 # Project test: model, bench and mutants, placement, early sign-off and checks

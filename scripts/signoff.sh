@@ -77,11 +77,11 @@ for kit in "${kits[@]}"; do
   # with one register's clock delayed, which must fail
   for corner in slow fast; do
     echo "signoff: $kit clock tree at the $corner corner"
-    make -s clock-check-$kit CHECK_CORNER=$corner SPEF_FILE=$PWD/$results/6_final.spef > $logs/clock_$corner.log 2>&1
+    make -s clock-check-$kit CHECK_CORNER=$corner SPEF_FILE=$PWD/$results/6_final.$corner.spef > $logs/clock_$corner.log 2>&1
     tally $logs/clock_$corner.log clock_tree pass
   done
   echo "signoff: $kit clock tree with one register's clock delayed (must fail)"
-  make -s clock-check-$kit CHECK_CORNER=slow SPEF_FILE=$PWD/$results/6_final.spef BAD_INPUT=skew > $logs/clock_bad.log 2>&1
+  make -s clock-check-$kit CHECK_CORNER=slow SPEF_FILE=$PWD/$results/6_final.slow.spef BAD_INPUT=skew > $logs/clock_bad.log 2>&1
   tally $logs/clock_bad.log clock_tree FAIL
 
   # Shift through every chain of the final database

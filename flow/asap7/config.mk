@@ -95,3 +95,7 @@ export HOLD_SLACK_MARGIN  = 10
 # ORFS unsets SDC_FILE after synthesis, and the placed timing report reads
 # the constraints again
 export FUNC_SDC_FILE = $(SDC_FILE)
+
+# The timing repair on the routed database and the final report extract the
+# layout as sign-off does, one set of parasitics for each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl

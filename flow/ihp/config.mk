@@ -116,3 +116,9 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # ORFS unsets SDC_FILE after synthesis, and the placed timing report reads
 # the constraints again
 export FUNC_SDC_FILE = $(SDC_FILE)
+
+# The timing repair on the routed database and the final report extract the
+# layout as sign-off does, one set of parasitics for each corner. IHP's rules
+# are nominal, and sign-off scales their capacitance at slow and fast.
+export VTX_RCX_SCALE        = slow 1.12 fast 0.88
+export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl
