@@ -139,7 +139,7 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
      - The ECO extracts the layout itself with sign-off's rules and corners,
        as a stage of the flow with its own database and digest.
      - ECO probe on a copy of F3: its start slack equals sign-off's
-       (-0.4286 ns). The stage in ``make``: not committed yet
+       (-0.4286 ns). The stage in a whole run: not run yet
    * - R3-3
      - The ASAP7 die is 1.19 tall to 1 wide, while the outline is 1.2 to 1.
      - moderate
