@@ -46,8 +46,11 @@ if {![env_var_exists_and_non_empty HOLD_SLACK_MARGIN] || $::env(HOLD_SLACK_MARGI
   set ::env(HOLD_SLACK_MARGIN) $hold_floor
 }
 
-# Repair setup, then hold, on the extracted parasitics
+# Repair slew and capacitance, setup, then hold, on the extracted parasitics.
+# Run G2 left five ASAP7 scan-enable pins 1.4 ps over the slew limit, which
+# only the repair of the design before routing had seen.
 global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing_helper -setup
 repair_timing_helper -hold
 
