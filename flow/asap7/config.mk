@@ -99,3 +99,6 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # The timing repair on the routed database and the final report extract the
 # layout as sign-off does, one set of parasitics for each corner
 export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl
+
+# Setup margin of the timing repair on the routed database, in ps
+export VTX_ECO_SETUP_MARGIN = 5

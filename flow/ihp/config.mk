@@ -122,3 +122,6 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # are nominal, and sign-off scales their capacitance at slow and fast.
 export VTX_RCX_SCALE        = slow 1.12 fast 0.88
 export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl
+
+# Setup margin of the timing repair on the routed database, in ns
+export VTX_ECO_SETUP_MARGIN = 0.05

@@ -46,6 +46,14 @@ if {![env_var_exists_and_non_empty HOLD_SLACK_MARGIN] || $::env(HOLD_SLACK_MARGI
   set ::env(HOLD_SLACK_MARGIN) $hold_floor
 }
 
+# Aim setup repair above zero by VTX_ECO_SETUP_MARGIN, because routing the
+# touched nets again costs slack. On a copy of IHP run F3 the repair reached
+# +0.003 ns and the rerouted layout -0.022 ns.
+if {[env_var_exists_and_non_empty VTX_ECO_SETUP_MARGIN] && (![env_var_exists_and_non_empty SETUP_SLACK_MARGIN] \
+      || $::env(SETUP_SLACK_MARGIN) < $::env(VTX_ECO_SETUP_MARGIN))} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(VTX_ECO_SETUP_MARGIN)
+}
+
 # Repair slew and capacitance, setup, then hold, on the extracted parasitics.
 # Run G2 left five ASAP7 scan-enable pins 1.4 ps over the slew limit, which
 # only the repair of the design before routing had seen.
