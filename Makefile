@@ -43,6 +43,12 @@ CHIP_STRAP_PITCH_ihp    := 75.6
 DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=5
 DETAIL_ROUTE_ARGS_ihp   := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
 
+# Detailed-route settings of the timing repair on the routed database. It
+# routes a few nets again, so ASAP7 takes more iterations there than in the
+# whole route: with the whole route's 5, the ECO of run G2 left 36 markers.
+ECO_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=20
+ECO_ROUTE_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp)
+
 # Functional constraints of each kit
 SDC_asap7 ?= constraints/func/vtx_tagger_asap7.sdc
 SDC_ihp   ?= constraints/func/vtx_tagger_ihp.sdc
@@ -119,7 +125,7 @@ $(call stamps,$1)/detail.sum: FORCE
 $(call stamps,$1)/eco.sum: FORCE
 	@mkdir -p $$(@D)
 	@$$(call digest,flow/$1/config.mk flow/scripts/eco_repair.tcl flow/scripts/extract_corners.tcl flow/scripts/final_report.tcl) > $$@.new
-	@echo "$(DETAIL_ROUTE_ARGS_$1)" >> $$@.new
+	@echo "$(ECO_ROUTE_ARGS_$1)" >> $$@.new
 	$$(update_if_changed)
 
 # Point the flow at the repository's constraints
@@ -166,7 +172,7 @@ $(call results,$1)/5_route.odb: $(call results,$1)/5_1_grt.odb $(call stamps,$1)
 # sign-off, and its nets routed again with the detailed-route settings
 $(call results,$1)/6_1_fill.odb: $(call results,$1)/5_route.odb $(call stamps,$1)/eco.sum
 	@echo "== $1: timing repair on the routed database"
-	$(call orfs,$1) $(DETAIL_ROUTE_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(call orfs,$1) $(ECO_ROUTE_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco
 
 # Final report and database, then the GDS
 $(call results,$1)/6_final.gds: $(call results,$1)/6_1_fill.odb

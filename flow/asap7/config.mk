@@ -102,3 +102,4 @@ export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl
 
 # Setup margin of the timing repair on the routed database, in ps
 export VTX_ECO_SETUP_MARGIN = 5
+export VTX_ECO_REPAIR_DESIGN = 1

@@ -54,11 +54,15 @@ if {[env_var_exists_and_non_empty VTX_ECO_SETUP_MARGIN] && (![env_var_exists_and
   set ::env(SETUP_SLACK_MARGIN) $::env(VTX_ECO_SETUP_MARGIN)
 }
 
-# Repair slew and capacitance, setup, then hold, on the extracted parasitics.
-# Run G2 left five ASAP7 scan-enable pins 1.4 ps over the slew limit, which
-# only the repair of the design before routing had seen.
+# Repair slew and capacitance where VTX_ECO_REPAIR_DESIGN is set, then setup,
+# then hold, on the extracted parasitics. Run G2 left five ASAP7 scan-enable
+# pins 1.4 ps over the slew limit. On IHP the same step buffered 33 nets over
+# the fan-out limit of the routed G2 layout, and setup fell from -0.099 ns to
+# -1.741 ns on 544 endpoints.
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+if {[env_var_exists_and_non_empty VTX_ECO_REPAIR_DESIGN] && $::env(VTX_ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 
