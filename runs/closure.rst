@@ -264,7 +264,8 @@ pass.
    * - G2, fitted wire RC
      - -0.491 ns
      - -0.40 ns, TNS -4.5 ns
-     - not run yet
+     - -0.099 ns, 5 endpoints (the ECO's own extraction of the routed
+       layout, before repair)
    * - ECO on a copy of F3
      - 
      - 
@@ -351,6 +352,21 @@ has not been tried.
 The routed ASAP7 layout of G2, with the flops of each unit coloured: vertex
 rows green, lanes yellow, configuration cyan, tag encoders magenta, shower
 input red, tag output blue, vertex input purple.
+
+The ECO stage on G2
+-------------------
+
+The first ECO rounds on G2's routed databases both failed, each for a cause
+that is now mended in the stage:
+
+- IHP started at -0.099 ns on 5 endpoints and ended at -1.741 ns on 544. A
+  repair of slew, capacitance and fan-out ahead of the setup repair had
+  buffered 33 nets over the fan-out limit of 8 (``RSZ-0038 Inserted 46
+  buffers in 33 nets``). That step now runs on ASAP7 only.
+- ASAP7 started at +18.2 ps setup and +5.0 ps hold, ended with setup met and
+  port hold at +10.2 ps, and left 36 routing markers after the 24 rerouted
+  nets, with the whole route's limit of 5 detailed-route iterations and one
+  DRT-1231 retry. The ECO's route now takes up to 20 iterations on ASAP7.
 
 What failed or was not run
 --------------------------
