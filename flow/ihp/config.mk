@@ -125,3 +125,4 @@ export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl
 
 # Setup margin of the timing repair on the routed database, in ns
 export VTX_ECO_SETUP_MARGIN = 0.05
+export VTX_ECO_SETUP_SEQUENCE = sizeup,swap

@@ -54,6 +54,13 @@ if {[env_var_exists_and_non_empty VTX_ECO_SETUP_MARGIN] && (![env_var_exists_and
   set ::env(SETUP_SLACK_MARGIN) $::env(VTX_ECO_SETUP_MARGIN)
 }
 
+# Limit the setup repair's moves to VTX_ECO_SETUP_SEQUENCE where it is set.
+# On IHP run G2 a buffering move stopped the repair (RSZ-0074) on a net whose
+# global route reached only one of its two pins.
+if {[env_var_exists_and_non_empty VTX_ECO_SETUP_SEQUENCE]} {
+  set ::env(SETUP_MOVE_SEQUENCE) $::env(VTX_ECO_SETUP_SEQUENCE)
+}
+
 # Repair slew and capacitance where VTX_ECO_REPAIR_DESIGN is set, then setup,
 # then hold, on the extracted parasitics. Run G2 left five ASAP7 scan-enable
 # pins 1.4 ps over the slew limit. On IHP the same step buffered 33 nets over
