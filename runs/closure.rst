@@ -368,6 +368,16 @@ that is now mended in the stage:
   nets, with the whole route's limit of 5 detailed-route iterations and one
   DRT-1231 retry. The ECO's route now takes up to 20 iterations on ASAP7.
 
+Without that step the IHP setup repair stopped on a buffering move
+(``RSZ-0074 Failed to build tree from global routes for pin '_88233_/X'``),
+so on IHP it now sizes cells and swaps pins only (cd4ada3). That round
+resized 8 cells, added 1 hold buffer and routed 32 nets again with no marker.
+By the ECO's own extraction it ended at -0.146 ns on a single endpoint
+(``u_shower_input.shower_ok``, from the shower input port), with hold
++0.053 ns at fast. The repair itself had reached -0.018 ns on that endpoint
+before the nets were routed again. This is the fourth attempt on IHP setup,
+and the miss is now one port path of the shower input, not the broadcast.
+
 What failed or was not run
 --------------------------
 
