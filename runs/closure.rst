@@ -376,7 +376,19 @@ By the ECO's own extraction it ended at -0.146 ns on a single endpoint
 (``u_shower_input.shower_ok``, from the shower input port), with hold
 +0.053 ns at fast. The repair itself had reached -0.018 ns on that endpoint
 before the nets were routed again. This is the fourth attempt on IHP setup,
-and the miss is now one port path of the shower input, not the broadcast.
+and the miss is now one port path of the shower input, not the broadcast. A
+sign-off run of slack and electrical on the result (cd4ada3 scripts on G2's
+routed database) read the same figure, and one pin over the capacitance
+limit, which the sizing-only ECO does not repair::
+
+   fail setup/func/slow_1p08V_125C: -0.14607 ns (at least 0), s_shower_tvalid to
+        u_shower_input.shower_ok$_SDFF_PN0_/D; 1 of 20367 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_row[4].u_vertex_row.
+        u_active.g_group[1].value[48]$_DFF_P_/Q 309.8 fF (at most 300)
+
+A second ASAP7 round with 20 detailed-route iterations stood at the same 36
+markers from its first iteration on and failed the stage again. G2's ASAP7
+figures are therefore without the ECO.
 
 What failed or was not run
 --------------------------
