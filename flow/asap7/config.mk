@@ -92,6 +92,13 @@ export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
+# Slew and capacitance margins of the flow's design repair, in percent of
+# each pin's limit. Run G2 repaired the scan-enable tree to the limit on
+# estimated wires, and five SE pins of u_row[23] read 0.3214 ns after
+# extraction (limit 0.32 ns).
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # ORFS unsets SDC_FILE after synthesis, and the placed timing report reads
 # the constraints again
 export FUNC_SDC_FILE = $(SDC_FILE)
@@ -103,3 +110,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl
 # Setup margin of the timing repair on the routed database, in ps
 export VTX_ECO_SETUP_MARGIN = 5
 export VTX_ECO_REPAIR_DESIGN = 1
+
+# Rounds of the timing repair on the routed database, each routed and
+# extracted again, while a setup or hold miss remains. Where the rerouted
+# nets leave routing markers, every signal net is routed again on its global
+# route (run G2's ECO left 36 markers after 5 and after 20 iterations).
+export VTX_ECO_ROUNDS     = 2
+export VTX_ECO_FULL_ROUTE = 1

@@ -107,6 +107,13 @@ export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 0.05
 
+# Slew and capacitance margins of the flow's design repair, in percent of
+# each pin's limit. Run G2 left one flop output at 309.8 fF after extraction
+# (limit 300 fF), and the ECO's own design repair buffers nets over the
+# fan-out limit on this kit, so the margin is taken before routing.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # Routing. Metal2 and Metal3 are kept sparser in global routing, which
 # shortens detailed routing. Fill has no decap cells, since decaps placed
 # after routing break the Metal1 rules.
@@ -126,3 +133,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_report.tcl
 # Setup margin of the timing repair on the routed database, in ns
 export VTX_ECO_SETUP_MARGIN = 0.05
 export VTX_ECO_SETUP_SEQUENCE = sizeup,swap
+
+# Rounds of the timing repair on the routed database, each routed and
+# extracted again, while a setup or hold miss remains. Run G2's one round
+# reached -0.018 ns before routing and -0.146 ns after it, on a path whose
+# nets the round had routed again.
+export VTX_ECO_ROUNDS     = 3
+export VTX_ECO_FULL_ROUTE = 0
