@@ -82,10 +82,12 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
        beyond the ASAP7 limits. An IHP gate over eight loads breaks the
        fan-out limit on clock nets.
      - serious
-     - ASAP7 uses ICGx4 driving at most 32 flops. On IHP the tree builder
-       buffers below each gate.
-     - signoff's clocks check and the skew and insertion script, after the
-       clock tree (next piece of work)
+     - ASAP7 uses ICGx8DC. A gate with more than 20 flops, or with flops
+       spread over more than 30 um, is copied, and each copy drives at most
+       16 flops within 30 um from their centre. On IHP each gate is copied
+       for every group of at most 8 flops, with one sg13g2_buf_8 below it.
+     - signoff's clocks check and the skew and insertion script on the
+       final layout (ASAP7 clock-pin slew 24.9 ps in run G2)
    * - DR-10
      - With the queue below the active list, 1,568 to 3,136 copy nets cross
        into the centre, beyond the vertical tracks.

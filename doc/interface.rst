@@ -152,6 +152,13 @@ value. ASAP7's scan flop has only an inverted output, so on ASAP7 the chain's
 last flop drives ``scan_out`` through an inverter, and the data inverts at each
 stage along the chain.
 
+For scan shift, hold ``scan_en`` high and run ``clk`` and ``pclk`` on one
+waveform, at 100 MHz on ASAP7 or 25 MHz on IHP. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` in the order of the stitched layout, and
+starts and ends on ``clk`` registers. Where it changes clock it passes a
+lockup latch, which adds no shift cycle, so a bit reaches ``scan_out`` after
+as many cycles as the chain has flops.
+
 Records
 -------
 
@@ -256,8 +263,8 @@ Each present shower record is extrapolated to the beam line.
   rounded half up to 1 mm (add one half, then take the floor) and saturated to
   the signed 12-bit range [-2048, 2047]. In integers,
   z0 = sat12(floor((z*2048 - r*s + 1024) / 2048)).
-- t0 = t - r*g. The path-length factor g (unsigned Q3.9) is entry |s|[14:10] of
-  the path-length table. |s| saturates at 32767, so s = -32768 reads entry 31.
+- t0 = t - r*g. The path-length factor g (unsigned Q3.9) is entry \|s\|[14:10] of
+  the path-length table. \|s\| saturates at 32767, so s = -32768 reads entry 31.
   In integers, t0 = sat12(floor((t*512 - r*g + 256) / 512)).
 
 A saturation flag is set when the unsaturated value lies outside

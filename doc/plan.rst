@@ -148,15 +148,20 @@ Every clock gate opens on its enable, on its domain's synchronized reset and on
 
 Full scan uses eight chains of equal length, stitched after global placement.
 A chain keeps the flops of one clock net (a clock gate's gated clock, or the
-free clock) together and in location order, so a scan hop changes clock net
-only where a group ends, in about 400 of the 9,418 hops. A chain changes clock
-domain at most twice. A lockup latch joins a chain where it passes from the ``clk`` domain
-to the ``pclk`` domain, and no chain ends on a synchronizer's first stage. The
-scan ports are declared in the RTL, with ``scan_out`` tied low there, so the
-RTL, the netlist and the LEF have the same ports. Each chain ends on a register
-that resets to 0, and ``scan_out`` presents its true value, so every
-``scan_out`` is 0 after reset on both kits. ASAP7's scan flop (SDFHx1) has only
-QN, so there an inverter sits between the last flop and the port.
+free clock) together and in location order, because a hop between two nets
+needs hold delay for the difference of their clock arrivals. On ASAP7 this
+cut the hops that change clock net from 7,429 to 398 of 9,418 (a probe on the
+placement of run F3), and run G2 needed 1,667 hold buffers at the tree stage
+against 4,288 for the old order in a probe with the same scripts. Every chain
+starts and ends on ``clk`` registers and changes clock domain at most twice,
+each time through a lockup latch. Each synchronizer's first stage sits right
+ahead of its own second stage, so that it feeds that one flop alone, and no
+chain ends on a first stage. The scan ports are declared in the RTL, with
+``scan_out`` tied low there, so the RTL, the netlist and the LEF have the same
+ports. Each chain ends on a register that resets to 0, and ``scan_out``
+presents its true value, so every ``scan_out`` is 0 after reset on both kits.
+ASAP7's scan flop (SDFH) has only QN, so there an inverter sits between the
+last flop and the port.
 
 Clocking
 --------
@@ -166,7 +171,8 @@ Clocking
 buffers from the corner pin to the centre of the clock loads, one every 120 um
 on ASAP7 and 700 um on IHP. From the trunk's end the tree step builds one tree
 to the clock gates and the ungated registers, and nothing below the gates. The
-clock wires are estimated on M5 on ASAP7, where the trunk and tree run, and with the fitted wire RC on IHP.
+clock wires are estimated on M5 on ASAP7, where the trunk and tree run, and
+with the fitted wire RC on IHP (Repair and ECO).
 
 .. list-table::
    :header-rows: 1
@@ -184,23 +190,38 @@ clock wires are estimated on M5 on ASAP7, where the trunk and tree run, and with
      - ICGx8DC_ASAP7_75t_SL, drives its flops
      - sg13g2_slgcp_1, drives one sg13g2_buf_8
    * - Flops below one gate or copy
-     - at most 40, within 40 um
+     - at most 20 within 30 um, or 16 within 30 um where split
      - at most 8
 
 A clock gate of the RTL serves up to 36 flops. On ASAP7 the ICGx8DC drives
-them directly, which keeps the clock-pin slew within the 60 ps limit at the
-typical corner and keeps every gated branch at the same depth. A gate whose
-flops spread further is copied to the centre of each group. IHP's fan-out
-limit of 8 also holds on clock nets, so every gate is split into groups of at
-most 8 flops, each group with its own copy of the gate and one buffer. A gate
-that drove several buffers arrived up to 0.5 ns later than one that drove a
-single buffer, so the copies keep every branch alike.
+them directly, which keeps every gated branch at the same depth. A gate with
+more than 20 flops, or with flops spread over more than 30 um (half the
+perimeter of their box), is split by halving its flops at the median of the
+longer side until each group has at most 16 flops within 30 um. Each group
+gets a copy of the gate at its centre, and every other gate is moved to the
+centre of its flops. Run F3 split only above 40 flops or 40 um and left the
+gates where placement put them. One of its gates drove 25 flops over 28 um
+from a corner, and the clock-pin slew reached 65.8 ps at the typical corner
+against the 60 ps limit. Run G2, with 411 gate copies, had 24.9 ps, but its
+clock power rose to 7.64 mW from F3's 4.56 mW. A coarser split with centred
+gates has not been tried.
+
+IHP's fan-out limit of 8 also holds on clock nets, so every gate is split into
+groups of at most 8 flops, each group with its own copy of the gate and one
+buffer. A gate that drove several buffers arrived up to 0.5 ns later than one
+that drove a single buffer, so the copies keep every branch alike. The copies
+share their gate's enable and test-enable nets, so each such net with more
+than 8 loads gets its own tree of sg13g2_buf_4, built by halving its loads.
+A clock net that the tree step leaves with more than 8 loads (the root of the
+``pclk`` tree had 16 in run F2) is split over buffers of its driver's kind.
 
 The tree step builds the ungated registers (synchronizers, list control and
 the output ready) as a separate, shorter tree. The flow delays its root, one
 buffer at a time, until the mean arrival of those registers is within half a
-buffer of the median of all registers. The gates' delay counts in the
-insertion delay.
+buffer of the median of all registers. On IHP a gate whose flops miss setup,
+while the paths that they launch have room, is then delayed by up to two
+sg13g2_buf_4 (about 0.13 ns each at the slow corner), and 0.2 ns of slack is
+kept on the launching paths. The gates' delay counts in the insertion delay.
 
 Floorplan
 ---------
@@ -228,11 +249,25 @@ Floorplan
      - ``clk`` at the northeast corner, ``rst_n``, scan
 
 Pins are placed by script in record and bit order. Signals route on M1 to M6
-(ASAP7) or Metal1 to Metal5 (IHP). On ASAP7 the power grid is an M6 ring with M7
-straps that carry the pins, because M6 straps across the core leave no room
-for the rails' via stacks (PDN-0179). On IHP it is TopMetal1 straps with
-pins. M8 and M9, and
-TopMetal2, are left to the chip.
+(ASAP7) or Metal1 to Metal5 (IHP). On ASAP7 the power grid is an M6 ring with
+M7 straps that carry the pins, because M6 straps across the core leave no room
+for the rails' via stacks (PDN-0179). On IHP it is TopMetal1 straps with pins.
+M8 and M9, and TopMetal2, are left to the chip.
+
+On ASAP7 each via stack from the M2 rails to an M7 strap has two cut columns
+and a cut pitch of 78 nm on every via layer::
+
+   add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.078 0.078}
+
+pdngen's default stack put a 0.52 um M3 bar across the strap at every rail,
+which blocked three M3 tracks a row and covered the SE pins of scan flops, and
+its V6 cuts stood 34 nm apart where the rule deck wants 45 nm. Run F3 ended
+routing with 29 M3 spacing markers and failed the deck on 7,447 V6 spacings.
+Run G2 ended routing with no marker and no V6 error. ``make grid-check-asap7``
+runs the deck on the floorplan's grid alone. The narrower stacks raised the
+static IR drop from 0.742% (run F3) to 1.305% (run G2), within the 2% limit.
+On both kits the drop is computed with the grid fed only where the chip's
+straps cross the block's top straps (Integration notes, Power).
 
 Outline
 ~~~~~~~
@@ -271,11 +306,13 @@ rounded to whole sites and rows.
      - 109.134 um by 130.96 um
      - 1,258.08 um by 1,508.22 um
 
-The die has the core's shape, 1.2 tall to 1 wide, so the ASAP7 die leaves
-2.16 um on three sides and 2.98 um at the top. These cores are 9% (ASAP7) and
-9% (IHP) larger than the ones that 58% of the
-synthesized area gave, because the clock tree, the gate copies and the hold
-buffers grow the cell area by that much after placement.
+The die has the core's shape, 1.2 tall to 1 wide, so the ASAP7 die leaves 2.16
+um on three sides and 2.98 um at the top. Up to run F3 the ASAP7 die was 130.14
+um tall (1.192 to 1) around the same core. Sign-off holds each die's area and
+aspect to the table within 0.5%, as goals. These cores are 9% (ASAP7) and 9%
+(IHP) larger than the ones that 58% of the synthesized area gave, because the
+clock tree, the gate copies and the hold buffers grow the cell area by that
+much after placement.
 
 Budgets
 -------
@@ -339,6 +376,155 @@ leaves 922.93 - 323.0 - 28 = 572 ps for clock-to-output and one AND gate. The
 tightest internal paths are the match array (a 12-bit compare fanned out to 32
 rows) and the fan-out of ``advance`` to the gate enables, each within one
 cycle.
+
+Repair and ECO
+--------------
+
+Each stage repairs the design on its own wire estimates. On IHP every stage,
+the clock tree included, uses wire RC fitted to sign-off's extraction of run
+F3 (``flow/ihp/wire_rc.tcl``, made by ``flow/scripts/fit_wire_rc.py``). The
+platform's figures give the cuts 2 ohms where the technology LEF gives 20,
+and read F3's global-routed layout at -0.305 ns of setup slack at the slow
+corner, where extraction gives -0.429 ns. The fitted figures read -0.399 ns.
+ASAP7 keeps the platform's figures, which were already close to extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair margin
+     - ASAP7
+     - IHP
+   * - Setup, up to global routing
+     - 0
+     - 0
+   * - Hold, from the tree on
+     - 10 ps
+     - 0.05 ns
+   * - Slew and capacitance, up to global routing
+     - 10% of each pin's limit
+     - 10% of each pin's limit
+   * - Setup, ECO
+     - 5 ps
+     - 0.05 ns
+   * - Slew and capacitance, ECO
+     - 5%, first round only
+     - not repaired
+
+The design repair at placement, at global routing and, on IHP, after the tree
+keeps 10% of each slew and capacitance limit in hand, because extraction reads
+the routed nets heavier than the estimates do. Repaired to the limits, run G2
+left five ASAP7 scan-enable pins at 0.3214 ns (limit 0.32 ns) and one IHP
+register output at 309.8 fF (limit 300 fF). No run has used the 10% margins
+yet.
+
+ASAP7's detailed route stops after iteration 5, because its markers stood
+still from iteration 4 in runs F2 and F3 and the next iteration grew past
+45 GB. On IHP, global routing keeps Metal2 and Metal3 sparser, a hook removes
+the grid vias beside a detailed-route marker and routes again, and fill has no
+decap cells, which break the Metal1 rules when placed after routing.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing repair on the routed database is a stage of the flow
+(``make eco-KIT``). It writes ``6_1_fill.odb`` from ``5_route.odb`` and has
+its own digest. It extracts the layout as sign-off does, with sign-off's
+rules, the technology LEF's cut resistances and, on IHP, sign-off's
+capacitance scale (1.12 at slow, 0.88 at fast), and then reads the
+constraints again. The repair works in rounds. Each round repairs setup and
+then hold on the parasitics read last, legalizes the new and resized cells
+while the others stay put, routes the changed nets again, repairs antennas
+where the new wires break the rule, and extracts the result. Rounds go on
+while setup or hold misses at any corner, and the stage keeps the round with
+no hold miss and the best setup slack, because routing the resized cells' nets
+again can leave a round worse than the one before it. The stage fails on a
+routing marker that is left. The final stage extracts the written database again and writes
+the parasitics of each corner (``6_final.slow.spef``,
+``6_final.typical.spef``, ``6_final.fast.spef``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO setting
+     - ASAP7
+     - IHP
+   * - Rounds, at most
+     - 2
+     - 3
+   * - Setup repair
+     - sizing and pin swaps only
+     - sizing and pin swaps only
+   * - Slew and capacitance repair
+     - first round
+     - none
+   * - Detailed-route iterations
+     - up to 20
+     - the router's default
+   * - Markers after the changed nets are routed
+     - every signal net is routed again on its global route
+     - the stage stops
+
+On IHP the repair of slew, capacitance and fan-out buffered 33 nets over the
+fan-out limit of run G2's routed layout, and setup fell from -0.099 ns to
+-1.741 ns. Without that step a buffering move stopped the setup repair
+(RSZ-0074), and it did so on a small ASAP7 test block too, so the setup repair
+only sizes cells and swaps pins on both kits. One such round on G2 ended
+at -0.146 ns on a single endpoint (``s_shower_tvalid`` to
+``u_shower_input.shower_ok``), and a sign-off slack run read the same figure
+and one pin over the capacitance limit. On ASAP7 the changed nets of G2 left 36
+markers after 5 and after 20 iterations, so G2's ASAP7 figures are without the
+ECO. A second round and the ASAP7 full reroute have not been run. The full
+reroute runs the ECO's 20 iterations over every net, while the flow's own
+detailed route stops at 5 because a later iteration grew past 45 GB.
+
+Hand-off views
+--------------
+
+``make views`` writes each kit's views from its final database into
+``build/vtx_tagger_KIT/views`` (``flow/views.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+   * - Layout
+     - ``vtx_tagger_KIT.gds``
+     - The final GDS
+   * - Abstract
+     - ``vtx_tagger_KIT.lef``
+     - The pins as in the layout, every strap of the top supply layer (M7,
+       TopMetal1) as a supply pin, the used layers blocked, and the layers
+       above left free
+   * - Timing
+     - ``vtx_tagger_KIT_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - One corner a session, from that corner's cells and parasitics
+   * - Netlist
+     - ``vtx_tagger_KIT.v``, ``vtx_tagger_KIT.pg.v``
+     - Without and with supply pins, without fill, decap, tap and antenna
+       cells
+   * - Parasitics
+     - ``vtx_tagger_KIT_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - The final stage's extraction
+   * - Constraints
+     - ``vtx_tagger_KIT.func.sdc``, ``vtx_tagger_KIT.shift.sdc``
+     - Each mode's constraints, resolved on the final layout at the slow
+       corner
+
+The timing views hold ``scan_en`` low, as functional sign-off does. They read
+the functional constraints without the port driving cell, because the timing
+model would otherwise count the clock port's driver into every arc.
+``make view-check`` checks every corner: each pin of the abstract has a pin in
+the timing view, every port meets its budget, and the view's insertion delay
+agrees with the clock check of the final layout within 5%. The views were
+built and checked on copies of run F3's final databases, where the check
+passed at every corner of both kits. The build's own ``make views`` has not
+run.
+
+The backpressure run on each kit's final netlist (``tests/backpressure/run.sh``)
+goes with the views. Run F3's netlists passed 10 seeds each, with no record
+lost, duplicated or altered.
 
 Size
 ----

@@ -42,6 +42,22 @@ if [ $whole = 1 ]; then
       failed=$((failed + 1))
     fi
   done
+
+  # Build the hand-off views before the sign-off command, which compares the
+  # committed ones with them
+  declare -A views_job
+  for kit in "${kits[@]}"; do
+    echo "signoff: hand-off views of $kit"
+    make -s views-$kit > $out/views_$kit.log 2>&1 &
+    views_job[$kit]=$!
+  done
+  for kit in "${kits[@]}"; do
+    if ! wait ${views_job[$kit]}; then
+      echo "    FAIL: views of $kit not built, see $out/views_$kit.log"
+      failed=$((failed + 1))
+    fi
+  done
+
   for kit in "${kits[@]}"; do
     echo "signoff: whole run of vtx_tagger_$kit"
     signoff run signoff/vtx_tagger_$kit.toml -j 4 --out $out/vtx_tagger_$kit > $out/vtx_tagger_$kit.log 2>&1 &
@@ -83,6 +99,20 @@ for kit in "${kits[@]}"; do
   echo "signoff: $kit clock tree with one register's clock delayed (must fail)"
   make -s clock-check-$kit CHECK_CORNER=slow SPEF_FILE=$PWD/$results/6_final.slow.spef BAD_INPUT=skew > $logs/clock_bad.log 2>&1
   tally $logs/clock_bad.log clock_tree FAIL
+
+  # Port budgets and insertion delay of the views at each corner
+  echo "signoff: $kit view check"
+  make -s view-check-$kit > $logs/view_check.log 2>&1
+  tally $logs/view_check.log "view_check $kit" pass
+
+  # Sustained run with random backpressure on the final netlist
+  echo "signoff: $kit backpressure run on the final netlist"
+  if tests/backpressure/run.sh --out build/verif/backpressure/$kit $kit $results/6_final.v > $logs/backpressure.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  tail -n 1 $logs/backpressure.log | sed 's/^/    /'
 
   # Shift through every chain of the final database
   echo "signoff: $kit scan shift on the final database"

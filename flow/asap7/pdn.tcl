@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 # of 78 nm on every via layer of the stack (V2 to V6). pdngen's default
 # stack put a 0.52 um M3 bar across the strap at every rail, which blocked
 # three M3 tracks a row and covered the SE pins of scan flops (29 M3 spacing
-# markers and an M2 short in run F3), and left its V6 cuts 45 nm apart
-# (7,447 V6.S.1-2-3 in run F3).
+# markers and an M2 short in run F3), and left its V6 cuts 34 nm apart,
+# where the deck wants 45 (7,447 V6.S.1-2-3 in run F3).
 add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.078 0.078}
 # Space the V6 cuts 78 nm apart, since pdngen's default pitch leaves 34 nm
 # between cuts and the rule deck wants 45

@@ -17,13 +17,9 @@ source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_corner_slack "ECO start"
 
-# Remove the fillers, and note each cell's master and each net's pins to
-# find what the repair changes
+# Remove the fillers. Each round notes each cell's master and each net's
+# pins to find what its repair changes.
 remove_fillers
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -31,12 +27,6 @@ proc net_pins {net} {
     lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
   }
   return [lsort $pins]
-}
-set before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_pins $net]
-  }
 }
 
 # Keep at least 5 ps of hold on every path. The block is placed several times
@@ -54,60 +44,16 @@ if {[env_var_exists_and_non_empty VTX_ECO_SETUP_MARGIN] && (![env_var_exists_and
   set ::env(SETUP_SLACK_MARGIN) $::env(VTX_ECO_SETUP_MARGIN)
 }
 
-# Limit the setup repair's moves to VTX_ECO_SETUP_SEQUENCE where it is set.
-# On IHP run G2 a buffering move stopped the repair (RSZ-0074) on a net whose
-# global route reached only one of its two pins.
+# Size cells and swap pins only in the setup repair, unless
+# VTX_ECO_SETUP_SEQUENCE names other moves. A buffering move stops the repair
+# (RSZ-0074) at a net whose global route reaches only one of its two pins, as
+# on IHP run G2 and on a small ASAP7 test block.
+set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap
 if {[env_var_exists_and_non_empty VTX_ECO_SETUP_SEQUENCE]} {
   set ::env(SETUP_MOVE_SEQUENCE) $::env(VTX_ECO_SETUP_SEQUENCE)
 }
 
-# Repair slew and capacitance where VTX_ECO_REPAIR_DESIGN is set, then setup,
-# then hold, on the extracted parasitics. Run G2 left five ASAP7 scan-enable
-# pins 1.4 ps over the slew limit. On IHP the same step buffered 33 nets over
-# the fan-out limit of the routed G2 layout, and setup fell from -0.099 ns to
-# -1.741 ns on 544 endpoints.
-global_route -start_incremental
-if {[env_var_exists_and_non_empty VTX_ECO_REPAIR_DESIGN] && $::env(VTX_ECO_REPAIR_DESIGN)} {
-  repair_design -slew_margin 5 -cap_margin 5
-}
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-# Legalize the new and resized cells around the others, which stay put
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Strip the wires of every net whose pins changed, moved or were resized
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-utl::info FLW 975 "ECO: $touched nets to route again."
-global_route -end_incremental
-
-# Route them with the flow's detailed-route settings
+# Detailed-route settings of the flow
 set additional_args ""
 append_env_var additional_args dbProcessNode -db_process_node 1
 append_env_var additional_args OR_SEED -or_seed 1
@@ -117,70 +63,204 @@ append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_args [concat [list -output_drc $drc_report -verbose 1] $additional_args]
+set ::eco_route_args [concat [list -output_drc $drc_report -verbose 1] $additional_args]
 
-# The router can stop on a pin that has lost its access point (DRT-1231), on
-# a net that the repair did not touch (ASAP7). Strip the named nets' wires
-# too and route again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net NULL
-    if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] ne "NULL"} {
-      set net [$iterm getNet]
+# Route the nets without wires. The router can stop on a pin that has lost
+# its access point (DRT-1231), on a net that the repair did not touch
+# (ASAP7). Strip the named nets' wires too and route again.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::eco_route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
     }
-    if {$net eq "NULL"} {
-      utl::error FLW 977 "Cannot find the net of pin $pin, which has no access point."
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt == 4 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net NULL
+      if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 977 "Cannot find the net of pin $pin, which has no access point."
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 978 "Routing [$net getName] again, since its pin $pin had no access point."
+    }
+  }
+}
+
+# Count the markers of the last detailed route; a missing report fails
+proc eco_markers {report} {
+  if {![file exists $report]} {
+    utl::error FLW 979 "Detailed-route report $report is missing."
+  }
+  set stream [open $report]
+  set markers [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $markers
+}
+
+# Rounds: repair on the parasitics read last, legalize, route the changed
+# nets again, extract the routed result and read its parasitics. Another
+# round follows while setup or hold misses remain, up to VTX_ECO_ROUNDS.
+set rounds 1
+if {[env_var_exists_and_non_empty VTX_ECO_ROUNDS]} {
+  set rounds $::env(VTX_ECO_ROUNDS)
+}
+set routed 0
+set markers 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair slew and capacitance in the first round where
+  # VTX_ECO_REPAIR_DESIGN is set, then setup, then hold. Run G2 left five
+  # ASAP7 scan-enable pins 1.4 ps over the slew limit. On IHP the same step
+  # buffered 33 nets over the fan-out limit of the routed G2 layout, and setup
+  # fell from -0.099 ns to -1.741 ns on 544 endpoints.
+  global_route -start_incremental
+  if {$round == 1 && [env_var_exists_and_non_empty VTX_ECO_REPAIR_DESIGN] && $::env(VTX_ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin 5 -cap_margin 5
+  }
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+
+  # Legalize the new and resized cells around the others, which stay put
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Strip the wires of every net whose pins changed, moved or were resized
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    utl::warn FLW 978 "Routing [$net getName] again, since its pin $pin had no access point."
+    incr touched
+  }
+  utl::info FLW 975 "ECO round $round: $touched nets to route again."
+  global_route -end_incremental
+  if {$touched == 0} {
+    utl::info FLW 980 "ECO round $round changed nothing."
+    break
+  }
+
+  # Route them with the flow's detailed-route settings, and repair antennas
+  # once if the new wires broke the rule
+  eco_detailed_route
+  set routed 1
+  if {[check_antennas] > 0} {
+    repair_antennas
+    eco_detailed_route
+    check_antennas
+  }
+
+  # Where markers remain, strip every signal net's wires and route the
+  # whole block again on the global route that it keeps
+  set markers [eco_markers $drc_report]
+  if {$markers > 0 && [env_var_exists_and_non_empty VTX_ECO_FULL_ROUTE] && $::env(VTX_ECO_FULL_ROUTE)} {
+    utl::warn FLW 981 "ECO round $round left $markers markers; routing every signal net again."
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    eco_detailed_route
+    set markers [eco_markers $drc_report]
+  }
+  if {$markers > 0} {
+    break
+  }
+
+  # Write the round's result with fillers, then extract it and read its
+  # parasitics
+  if {![design_is_routed]} {
+    utl::error FLW 976 "ECO round $round left unrouted nets."
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_eco_$round.odb
+  remove_fillers
+  extract_corners 6_1_eco_$round $::env(RESULTS_DIR)/6_1_eco_$round.odb
+  source $::env(FUNC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_corner_slack "ECO round $round"
+  set setup {}
+  set hold {}
+  foreach corner $::env(CORNERS) {
+    lappend setup [worst_slack -max -corner $corner]
+    lappend hold [worst_slack -min -corner $corner]
+  }
+  set setup [tcl::mathfunc::min {*}$setup]
+  set hold [tcl::mathfunc::min {*}$hold]
+
+  # Keep the best round: no hold miss first, then the best setup slack. A
+  # round can end worse than the one before it, since routing the resized
+  # cells' nets again moves their wires.
+  set score [expr {$hold >= 0 ? $setup : $hold - 1e9}]
+  if {![info exists best_score] || $score > $best_score} {
+    set best_score $score
+    set best_round $round
+  }
+  if {$setup >= 0 && $hold >= 0} {
+    utl::info FLW 982 "ECO round $round meets setup and hold at every corner."
+    break
   }
 }
 
-# Repair antennas once, if the new wires broke the rule
-if {[check_antennas] > 0} {
-  repair_antennas
-  detailed_route {*}$route_args
-  check_antennas
+# Write the database: the best routed round's, else this session's, which
+# fails on its routing markers once written
+if {[info exists best_round]} {
+  utl::info FLW 983 "ECO: keeping the database of round $best_round."
+  file copy -force $::env(RESULTS_DIR)/6_1_eco_$best_round.odb $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  if {$routed && $markers > 0} {
+    utl::error FLW 970 "ECO routing left $markers markers, see $drc_report."
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 976 "The ECO left unrouted nets."
+  }
 }
-
-# Fill and write the database
-if {![design_is_routed]} {
-  utl::error FLW 976 "The ECO left unrouted nets."
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Extract the result and report its slack
-extract_corners 6_1_fill $::env(RESULTS_DIR)/6_1_fill.odb
-source $::env(FUNC_SDC_FILE)
-set_propagated_clock [all_clocks]
-report_corner_slack "ECO end"
-
-# Fail on a routing marker only now, so that the slack of the round is seen
-if {![file exists $drc_report]} {
-  utl::error FLW 979 "Detailed-route report $drc_report is missing."
-}
-set stream [open $drc_report]
-set markers [regexp -all {violation type:} [read $stream]]
-close $stream
-if {$markers > 0} {
-  utl::error FLW 970 "ECO routing left $markers markers, see $drc_report."
-}
-utl::info FLW 971 "ECO routing left no marker."
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 971 "ECO left no routing marker."
