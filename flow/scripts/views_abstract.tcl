@@ -171,7 +171,7 @@ if {$failures > 0} {
 
 # Put the generator's line at the top
 set output [open $abstract.new w]
-puts $output "# vtx_tagger abstract, written by write_abstract_lef of OpenROAD [ord::openroad_version] from 6_final.odb"
+puts $output "# Generated file, do not edit: vtx_tagger abstract, built by make views (flow/views.mk,\n# flow/scripts/views_abstract.tcl) with write_abstract_lef of OpenROAD [ord::openroad_version] from 6_final.odb"
 puts -nonewline $output $text
 close $output
 file rename -force $abstract.new $abstract

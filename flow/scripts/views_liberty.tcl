@@ -64,7 +64,9 @@ regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1[join $supplies "\n"]\n" text
 
 # Put the generator's line at the top
 set output [open $view.new w]
-puts $output "/* vtx_tagger at the $corner corner, written by write_timing_model of OpenROAD [ord::openroad_version] from 6_final.odb and 6_final.$corner.spef */"
+puts $output "/* Generated file, do not edit: vtx_tagger at the $corner corner, built by make views (flow/views.mk,
+   flow/scripts/views_liberty.tcl) with write_timing_model of OpenROAD [ord::openroad_version] from 6_final.odb
+   and 6_final.$corner.spef */"
 puts -nonewline $output $text
 close $output
 file rename -force $view.new $view
