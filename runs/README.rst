@@ -269,14 +269,14 @@ standard-cell area after detailed placement.
    * - G2
      - 33122eb
      - IHP
-     - from synthesis, fitted wire RC; global route
-     - -0.40 ns at global route
-     - -4.5 ns
+     - from synthesis, fitted wire RC; routed, then one sizing-only ECO round
+     - -0.40 ns at global route, -0.099 ns routed, -0.146 ns after the ECO (sign-off slack run)
+     - -4.5 ns at global route
      - 
      - 0
      - 
      - 
-     - routing in progress
+     - ECO left one endpoint (``s_shower_tvalid`` to ``shower_ok``) and one pin at 309.8 fF
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded

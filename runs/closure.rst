@@ -287,7 +287,7 @@ the miss at the frozen outline.
 With the fitted values the tree and global-route stages read close to
 sign-off, and the misses fall from 80 endpoints to a few. The ECO is now a
 stage of the flow (``6_1_fill.odb`` from ``5_route.odb``, with its own digest),
-and G2 has not been through it. On a copy of F3's ASAP7 database, whose grid
+and G2 went through it later (The ECO stage on G2). On a copy of F3's ASAP7 database, whose grid
 predates the narrow stacks, the ECO ended with its timing met (setup
 +27.8 ps, hold +9.7 ps) but stopped on 151 routing markers after 2 h 39 min
 and 19.7 GB, most of it in two pin-access retries after DRT-1231.

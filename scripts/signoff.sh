@@ -104,6 +104,9 @@ for kit in "${kits[@]}"; do
   echo "signoff: $kit view check"
   make -s view-check-$kit > $logs/view_check.log 2>&1
   tally $logs/view_check.log "view_check $kit" pass
+  echo "signoff: $kit view check with the fast view read at the slow corner (must fail)"
+  make -s view-check-$kit-slow BAD_INPUT=corner > $logs/view_check_bad.log 2>&1
+  tally $logs/view_check_bad.log view_check FAIL
 
   # Sustained run with random backpressure on the final netlist
   echo "signoff: $kit backpressure run on the final netlist"
