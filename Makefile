@@ -63,7 +63,10 @@ results = $(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/base
 stamps  = $(call work,$1)/stamps
 rtl     = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/vtx_tagger_$1.json)
 
-orfs = cd $(call work,$1) && taskset -c $(CPUS_$1) $(MAKE) --no-print-directory \
+# The flow's make runs its goals one after another (-j1). Under the jobserver
+# of a parallel make it would start the goals of one stage side by side, and
+# filler placement would read a database that detailed routing has not written.
+orfs = cd $(call work,$1) && taskset -c $(CPUS_$1) $(MAKE) -j1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
   WORK_HOME=$(call work,$1) NUM_CORES=$(NUM_CORES) \
   $(if $(DONT_USE_$1),DONT_USE_CELLS='$(DONT_USE_$1)') $(ORFS_ARGS)
