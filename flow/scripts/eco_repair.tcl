@@ -110,6 +110,58 @@ proc eco_markers {report} {
   return $markers
 }
 
+# Delay the clock of each register that still misses setup by the ECO's
+# margin while the paths that it launches have room, by up to VTX_SKEW_LIMIT
+# buffers of VTX_SKEW_BUFFER, each counted as VTX_SKEW_STEP, keeping
+# VTX_SKEW_MARGIN on the launching side. On IHP the shower input's claim
+# register (shower_ok) missed from run G2 on, with its clock 0.21 ns ahead of
+# the mean arrival that its port budget counts from. Hold repair follows.
+proc eco_useful_skew {round target} {
+  set step $::env(VTX_SKEW_STEP)
+  set margin $::env(VTX_SKEW_MARGIN)
+  set done {}
+  set buffers 0
+
+  # Take the endpoints and their slacks before any other search, which frees
+  # the paths
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
+    lappend ends [get_property $path endpoint] [get_property $path slack]
+  }
+  foreach {pin slack_in} $ends {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {[dict exists $done $name] || [llength $clock_pin] != 1} {
+      continue
+    }
+    dict set done $name 1
+    set slack_out 1e30
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $slack_out} {
+        set slack_out $slack
+      }
+    }
+    set count 0
+    while {$count < $::env(VTX_SKEW_LIMIT) && $slack_in < $target && $slack_out - $margin >= $step} {
+      insert_buffer -buffer_cell $::env(VTX_SKEW_BUFFER) -load_pins $clock_pin \
+        -buffer_name eco_skew_${round}_$buffers -net_name eco_skew_${round}_${buffers}_net
+      set slack_in [expr {$slack_in + $step}]
+      set slack_out [expr {$slack_out - $step}]
+      incr count
+      incr buffers
+    }
+    if {$count > 0} {
+      utl::info FLW 984 "ECO round $round: clock of $name delayed by $count buffers."
+    }
+  }
+  return $buffers
+}
+
 # Rounds: repair on the parasitics read last, legalize, route the changed
 # nets again, extract the routed result and read its parasitics. Another
 # round follows while setup or hold misses remain, up to VTX_ECO_ROUNDS.
@@ -118,7 +170,10 @@ if {[env_var_exists_and_non_empty VTX_ECO_ROUNDS]} {
   set rounds $::env(VTX_ECO_ROUNDS)
 }
 set routed 0
-set markers 0
+set markers [eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+if {$markers > 0} {
+  utl::warn FLW 985 "The routed database has $markers markers."
+}
 for {set round 1} {$round <= $rounds} {incr round} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -141,6 +196,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design -slew_margin 5 -cap_margin 5
   }
   repair_timing_helper -setup
+  if {[env_var_exists_and_non_empty VTX_SKEW_BUFFER]} {
+    eco_useful_skew $round $::env(SETUP_SLACK_MARGIN)
+  }
   repair_timing_helper -hold
 
   # Legalize the new and resized cells around the others, which stay put
@@ -176,7 +234,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   utl::info FLW 975 "ECO round $round: $touched nets to route again."
   global_route -end_incremental
-  if {$touched == 0} {
+  if {$touched == 0 && $markers == 0} {
     utl::info FLW 980 "ECO round $round changed nothing."
     break
   }
