@@ -119,16 +119,13 @@ The abstract and the three timing views of each kit are committed under
 ``views/`` with the names above. They are generated files, so do not edit
 them. The sign-off command's rebuilt check compares each committed view with
 the one just built, Liberty figures within 1% or 0.5 ps. ``make signoff``
-does not build the views, so run ``make views`` before the sign-off command
-on a new layout. The netlists, GDS, SPEF and written SDC are not committed.
-Build them from the checkout. So far the views and their check have run only
-on copies of the final databases of run F3, where all corners of both kits
-passed.
+builds the views before it runs the sign-off command, and runs the view check
+after it. The netlists, GDS, SPEF and written SDC are not committed. Build
+them from the checkout.
 
 The hand-off also includes the backpressure run on each final netlist
-(``tests/backpressure/run.sh KIT NETLIST``). The netlists of run F3 passed
-10 seeds each, with no record lost, duplicated or altered, and without cell
-delays (runs record, Backpressure run).
+(``tests/backpressure/run.sh KIT NETLIST``), which ``make signoff`` runs with
+10 seeds and without cell delays (runs record, Backpressure run).
 
 Corners and modes
 -----------------
@@ -519,8 +516,8 @@ The sign-off command judges each macro alone. It covers the following:
 
 ``make signoff`` adds the project's checks of the final layout: utilization
 and SLVT share, clock skew and insertion delay at the slow and fast corners,
-scan shift through each chain and a four-state reset simulation of the final
-netlist.
+the view check at each corner, the backpressure run, scan shift through each
+chain and a four-state reset simulation of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -549,10 +546,8 @@ These are not covered:
 - Timing of capture cycles beyond what the functional mode covers.
 - Dynamic drop, electromigration and crosstalk, for which the sign-off command
   has no check.
-- The views, which ``make signoff`` neither builds nor checks. Run
-  ``make views`` and ``make view-check`` for them.
-- The backpressure run, which ``make signoff`` does not run either. It has
-  run on the netlists of run F3 only.
+- Gate-level timing of the backpressure run, which simulates the netlist
+  without cell delays.
 
 Open items
 ~~~~~~~~~~
