@@ -43,10 +43,16 @@ CHIP_STRAP_PITCH_ihp    := 75.6
 DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=5
 DETAIL_ROUTE_ARGS_ihp   := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
 
-# Detailed-route settings of the timing repair on the routed database. It
-# routes a few nets again, so ASAP7 takes more iterations there than in the
-# whole route: with the whole route's 5, the ECO of run G2 left 36 markers.
-ECO_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=20
+# Settings of the timing repair on the routed database, kept here so that a
+# change reruns the ECO alone. It routes a few nets again, so ASAP7 takes more
+# iterations there than in the whole route: with the whole route's 5, the ECO
+# of run G2 left 36 markers. In the closing build the ASAP7 ECO added 18 hold
+# buffers for the flow's 10 ps hold margin where routed hold was +7.3 ps, and
+# its route and a route of every net both stood at 66 markers from iteration
+# 4 to 20 (43 minutes for the second). ASAP7 therefore repairs hold to the
+# ECO's 5 ps floor only, moves the cells under markers apart in up to three
+# rounds, and does not route every net again.
+ECO_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=20 HOLD_SLACK_MARGIN=5 VTX_ECO_ROUNDS=3 VTX_ECO_FULL_ROUTE=0
 ECO_ROUTE_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp)
 
 # Functional constraints of each kit

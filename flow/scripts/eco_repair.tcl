@@ -162,6 +162,39 @@ proc eco_useful_skew {round target} {
   return $buffers
 }
 
+# Find the cells under each marker of a detailed-route report. The router
+# cannot clear a marker between the pins of two cells that stand too close
+# (ASAP7, closing build: the same M2 short and end-of-line markers survived
+# the whole route, an ECO route and a route of every net), so the round moves
+# them apart.
+proc eco_marker_cells {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set reach [ord::microns_to_dbu 0.1]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+      [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMin] <= $x1 && [$bbox xMax] >= $x0 && [$bbox yMin] <= $y1 && [$bbox yMax] >= $y0} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
 # Rounds: repair on the parasitics read last, legalize, route the changed
 # nets again, extract the routed result and read its parasitics. Another
 # round follows while setup or hold misses remain, up to VTX_ECO_ROUNDS.
@@ -170,7 +203,8 @@ if {[env_var_exists_and_non_empty VTX_ECO_ROUNDS]} {
   set rounds $::env(VTX_ECO_ROUNDS)
 }
 set routed 0
-set markers [eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+set marker_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set markers [eco_markers $marker_report]
 if {$markers > 0} {
   utl::warn FLW 985 "The routed database has $markers markers."
 }
@@ -201,12 +235,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   repair_timing_helper -hold
 
-  # Legalize the new and resized cells around the others, which stay put
+  # Give the cells under the last route's markers a site of room on each
+  # side, so that legalization moves them apart
+  set marker_cells {}
+  if {$markers > 0} {
+    set marker_cells [eco_marker_cells $marker_report]
+    set marker_places {}
+    foreach inst $marker_cells {
+      set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+      lappend marker_places [$inst getLocation]
+    }
+  }
+
+  # Legalize the new, resized and padded cells around the others, which stay
+  # put
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters $name] eq [[$inst getMaster] getName] && [lsearch -exact $marker_cells $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -214,6 +261,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach inst $marker_cells place $marker_places {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
+    if {[$inst getLocation] ne $place} {
+      incr moved
+    }
+  }
+  if {$markers > 0} {
+    utl::info FLW 986 "ECO round $round: $moved of [llength $marker_cells] cells under $markers markers moved apart."
   }
   check_placement -verbose
 
@@ -262,8 +319,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     eco_detailed_route
     set markers [eco_markers $drc_report]
   }
+  set marker_report $drc_report
   if {$markers > 0} {
-    break
+    utl::warn FLW 987 "ECO round $round left $markers markers."
+    continue
   }
 
   # Write the round's result with fillers, then extract it and read its
