@@ -238,9 +238,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Give the cells under the last route's markers a site of room on each
   # side, so that legalization moves them apart
   set marker_cells {}
+  set marker_places {}
   if {$markers > 0} {
     set marker_cells [eco_marker_cells $marker_report]
-    set marker_places {}
     foreach inst $marker_cells {
       set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
       lappend marker_places [$inst getLocation]
