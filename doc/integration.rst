@@ -240,29 +240,28 @@ clock check of the final layout.
      - IHP ``clk`` tree path, min to max
      - IHP skew
    * - slow
-     - [[H1: clk tree path min to max in the Liberty view, ASAP7, slow]]
-     - [[H1: clk skew, ASAP7, slow]]
-     - [[H1: clk tree path min to max in the Liberty view, IHP, slow]]
-     - [[H1: clk skew, IHP, slow]]
+     - 205.4 to 239.8 ps
+     - 22.7 ps
+     - 1.733 to 2.218 ns
+     - 0.509 ns
    * - typical
-     - [[H1: clk tree path min to max in the Liberty view, ASAP7, typical]]
-     - [[H1: clk skew, ASAP7, typical]]
-     - [[H1: clk tree path min to max in the Liberty view, IHP, typical]]
-     - [[H1: clk skew, IHP, typical]]
+     - 161.6 to 190.1 ps
+     - not measured
+     - 1.095 to 1.392 ns
+     - not measured
    * - fast
-     - [[H1: clk tree path min to max in the Liberty view, ASAP7, fast]]
-     - [[H1: clk skew, ASAP7, fast]]
-     - [[H1: clk tree path min to max in the Liberty view, IHP, fast]]
-     - [[H1: clk skew, IHP, fast]]
+     - 138.1 to 163.2 ps
+     - 18.5 ps
+     - 0.737 to 0.931 ns
+     - 0.203 ns
    * - Target
      - insertion at most 350 ps
      - at most 80 ps
      - insertion at most 2.7 ns
      - at most 0.6 ns
 
-The last whole runs read an insertion delay of 264.6 ps (slow) and 177.7 ps
-(fast) with a skew of 49.7 ps and 31.4 ps on ASAP7 (run G2), and 2.426 ns and
-1.086 ns with a skew of 0.513 ns and 0.225 ns on IHP (run F3).
+The clock check of the final layout of run H1 reads an insertion delay of
+262.9 ps (slow) and 176.4 ps (fast) on ASAP7, and 2.383 ns (slow) and 0.997 ns (fast) on IHP.
 
 Port budgets
 ------------
@@ -442,19 +441,18 @@ crossings over each instance, may use what the macro leaves.
    * - Limit per rail
      - 2%
      - 3%
-   * - Macro drop, worse rail
-     - [[H1: static IR drop of the worse rail, ASAP7, sign-off power corner]]
-     - [[H1: static IR drop of the worse rail, IHP, sign-off power corner]]
+   * - Macro drop, worse rail (run H1)
+     - 1.311%
+     - 0.066%
    * - Left for your grid
      - 2% less the macro drop
      - 3% less the macro drop
    * - Power of one instance on the testbench workload
-     - [[H1: power on the testbench workload, ASAP7, sign-off power corner]]
-     - [[H1: power on the testbench workload, IHP, sign-off power corner]]
+     - 14.50 mW
+     - 79.85 mW
 
-The last whole runs read a drop of 1.305% and 14.50 mW on ASAP7 (run G2),
-which leaves 0.695% for your grid, and 0.068% and 76.43 mW on IHP (run F3),
-which leaves 2.932%.
+These figures come from run H1. They leave 0.689% for your grid on ASAP7 and
+2.934% on IHP.
 
 Scan
 ----
@@ -463,7 +461,7 @@ Full scan uses eight chains of equal length, one for each pair of
 ``scan_in[i]`` and ``scan_out[i]``, with all flops of both clocks on a
 chain. Each chain starts on a ``clk`` register and ends on a ``clk`` register
 that resets to 0 (a counter snapshot copy). Each port is buffered into or out
-of its chain. Run P4 had 9,423 scan flops in chains of 1,177 and 1,178 flops.
+of its chain. Run H1 has 9,426 scan flops on each kit.
 
 .. list-table::
    :header-rows: 1
@@ -471,9 +469,9 @@ of its chain. Run P4 had 9,423 scan flops in chains of 1,177 and 1,178 flops.
    * - Kit
      - Flops and lockup latches in each chain
    * - ASAP7
-     - [[H1: flops and lockup latches in each of chains 0 to 7, ASAP7, final layout]]
+     - 1,179, 1,179, then 1,178 flops in chains 2 to 7; chains 6 and 7 have 2 lockup latches each, the others none
    * - IHP SG13G2
-     - [[H1: flops and lockup latches in each of chains 0 to 7, IHP, final layout]]
+     - 1,179, 1,179, then 1,178 flops in chains 2 to 7; chain 5 has 2 lockup latches, the others none
 
 To shift, hold ``scan_en`` high and run ``clk`` and ``pclk`` together at the
 shift frequency (100 MHz on ASAP7, 25 MHz on IHP), from one source. Every
@@ -526,17 +524,17 @@ chain and a four-state reset simulation of the final netlist.
      - ASAP7
      - IHP SG13G2
    * - Verdict
-     - [[H1: sign-off verdict line, ASAP7, slow and fast]]
-     - [[H1: sign-off verdict line, IHP, slow and fast]]
+     - SIGNOFF FAIL: routing, lvs and drc open; own checks pass
+     - SIGNOFF PASS with the release bars; own utilization check 59.1%, missed
    * - Worst setup slack
-     - [[H1: worst setup slack, ASAP7, slow]]
-     - [[H1: worst setup slack, IHP, slow]]
+     - +15.0 ps
+     - +0.0019 ns
    * - Worst hold slack
-     - [[H1: worst hold slack, ASAP7, fast]]
-     - [[H1: worst hold slack, IHP, fast]]
+     - +7.2 ps
+     - +0.050 ns
    * - Utilization (target 58%)
-     - [[H1: utilization, ASAP7, final layout]]
-     - [[H1: utilization, IHP, final layout]]
+     - 58.0%
+     - 59.1% (missed by 0.1 point)
 
 These are not covered:
 
@@ -552,44 +550,26 @@ These are not covered:
 Open items
 ~~~~~~~~~~
 
-Each item stands in ``signoff/pending`` with its last figure. The ASAP7
-figures come from run G2, without its timing ECO, which left routing markers.
-IHP's last whole sign-off run is F3, and G2 with its ECO had a run of the
-slack and electrical checks only.
+Each item stands in ``signoff/pending`` with its figure from run H1.
 
 .. list-table::
    :header-rows: 1
 
    * - Kit
      - Item
-     - Last figure
+     - Figure
      - What it means for you
-   * - IHP
-     - Setup at the slow corner
-     - -0.146 ns on one endpoint, from ``s_shower_tvalid`` into
-       ``u_shower_input.shower_ok`` (G2 after its ECO)
-     - Until it closes, your side of ``s_shower_tvalid`` has that much less
-       than its 50% budget. The closing run reads
-       [[H1: worst setup slack of the shower input ports, IHP, slow]].
-   * - IHP
-     - Capacitance
-     - One register output drives 309.8 fF at the slow corner, limit 300 fF
-       (G2 after its ECO)
-     - None at the boundary. The pin is inside the macro.
+   * - ASAP7
+     - Routing and LVS
+     - 6 router markers, among them an M2 short between two nets inside the
+       macro at (43.38, 27.93) um
+     - The ASAP7 GDS is not fit for tape-out until the markers are cleared.
+       The pins and the views are not affected.
    * - ASAP7
      - DRC
-     - One V1.S.2 marker (corner-to-corner V1 spacing) at (63.29, 3.41) um
-       (G2)
-     - The GDS carries one marker near the south edge, inside the macro.
-   * - ASAP7
-     - Slew
-     - 0.3214 ns on 5 scan-enable pins at the slow corner, limit 0.32 ns
-       (G2)
-     - None at the boundary. The pins are inside the macro.
-   * - Both
-     - Record of the sign-off figures
-     - ``runs/signoff.csv`` is not written yet
-     - None.
-
-The closing run, one ``make signoff`` from a clean checkout at one commit
-with the ECO as a stage, has not been run.
+     - One V1.S.2 marker (corner-to-corner V1 spacing) at (51.79, 111.07) um, in the 36 of 154 windows that the deck ran on
+     - As above.
+   * - IHP
+     - Utilization
+     - 59.1% of the core in cells, target 58% within 1 point
+     - None. The outline is unchanged.

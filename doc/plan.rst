@@ -414,8 +414,8 @@ The design repair at placement, at global routing and, on IHP, after the tree
 keeps 10% of each slew and capacitance limit in hand, because extraction reads
 the routed nets heavier than the estimates do. Repaired to the limits, run G2
 left five ASAP7 scan-enable pins at 0.3214 ns (limit 0.32 ns) and one IHP
-register output at 309.8 fF (limit 300 fF). No run has used the 10% margins
-yet.
+register output at 309.8 fF (limit 300 fF). Run H1 used them, and no pin is over a slew or capacitance limit on
+either kit (runs record, Closure runs).
 
 ASAP7's detailed route stops after iteration 5, because its markers stood
 still from iteration 4 in runs F2 and F3 and the next iteration grew past
@@ -432,14 +432,18 @@ its own digest. It extracts the layout as sign-off does, with sign-off's
 rules, the technology LEF's cut resistances and, on IHP, sign-off's
 capacitance scale (1.12 at slow, 0.88 at fast), and then reads the
 constraints again. The repair works in rounds. Each round repairs setup and
-then hold on the parasitics read last, legalizes the new and resized cells
-while the others stay put, routes the changed nets again, repairs antennas
-where the new wires break the rule, and extracts the result. Rounds go on
-while setup or hold misses at any corner, and the stage keeps the round with
-no hold miss and the best setup slack, because routing the resized cells' nets
-again can leave a round worse than the one before it. The stage fails on a
-routing marker that is left. The final stage extracts the written database again and writes
-the parasitics of each corner (``6_final.slow.spef``,
+then hold on the parasitics read last. Where VTX_SKEW_BUFFER is set (IHP), a
+register that still misses setup by the ECO margin, while the paths that it
+launches have room, gets up to two buffers ahead of its clock pin. The round
+gives the cells under the last route's markers a site of room on each side,
+legalizes the new, resized and padded cells while the others stay put, routes
+the changed nets again, repairs antennas where the new wires break the rule,
+and extracts the result. Rounds go on while setup or hold misses at any corner
+or markers remain, and the stage keeps the round with no marker, no hold miss
+and the best setup slack, because routing the resized cells' nets again can
+leave a round worse than the one before it. The stage fails when no round
+ends without markers. The final stage extracts the written database again and
+writes the parasitics of each corner (``6_final.slow.spef``,
 ``6_final.typical.spef``, ``6_final.fast.spef``).
 
 .. list-table::
@@ -449,33 +453,39 @@ the parasitics of each corner (``6_final.slow.spef``,
      - ASAP7
      - IHP
    * - Rounds, at most
-     - 2
+     - 3
      - 3
    * - Setup repair
      - sizing and pin swaps only
-     - sizing and pin swaps only
+     - sizing and pin swaps, then useful skew
+   * - Hold margin
+     - 5 ps
+     - 0.05 ns
    * - Slew and capacitance repair
      - first round
      - none
    * - Detailed-route iterations
      - up to 20
      - the router's default
-   * - Markers after the changed nets are routed
-     - every signal net is routed again on its global route
-     - the stage stops
+
+The ASAP7 settings that differ from the flow's stand in the Makefile
+(``ECO_ROUTE_ARGS_asap7``), so that a change to them reruns the ECO alone.
 
 On IHP the repair of slew, capacitance and fan-out buffered 33 nets over the
 fan-out limit of run G2's routed layout, and setup fell from -0.099 ns to
 -1.741 ns. Without that step a buffering move stopped the setup repair
 (RSZ-0074), and it did so on a small ASAP7 test block too, so the setup repair
-only sizes cells and swaps pins on both kits. One such round on G2 ended
-at -0.146 ns on a single endpoint (``s_shower_tvalid`` to
-``u_shower_input.shower_ok``), and a sign-off slack run read the same figure
-and one pin over the capacitance limit. On ASAP7 the changed nets of G2 left 36
-markers after 5 and after 20 iterations, so G2's ASAP7 figures are without the
-ECO. A second round and the ASAP7 full reroute have not been run. The full
-reroute runs the ECO's 20 iterations over every net, while the flow's own
-detailed route stops at 5 because a later iteration grew past 45 GB.
+only sizes cells and swaps pins on both kits. In the closing build H1 the
+sizing rounds left the shower input's claim register at -0.039 ns, with its
+clock 0.21 ns ahead of the mean arrival that its port budget counts from, and
+one buffer ahead of its clock pin closed it (+0.0019 ns).
+
+On ASAP7 no ECO route has ended without markers. G2's changed nets left 36
+markers after 5 and after 20 iterations. In H1 the changed nets left 66, a
+route of every net again 66, and moving the cells under the markers apart 87,
+among them markers on clock root nets that the ECO did not touch. H1's ASAP7
+final stage therefore ran on the routed database itself, with the whole
+route's 6 markers (runs record, Closure runs).
 
 Hand-off views
 --------------

@@ -277,6 +277,28 @@ standard-cell area after detailed placement.
      - 
      - 
      - ECO left one endpoint (``s_shower_tvalid`` to ``shower_ok``) and one pin at 309.8 fF
+   * - H1
+     - ab91e67 to fec8b1c
+     - ASAP7
+     - closing build from synthesis; ECO failed on markers, final stage on the routed database; whole sign-off run
+     - +15.0 ps (sign-off)
+     - 0
+     - +7.2 ps
+     - 0
+     - 58.0%
+     - 7,596 um2
+     - 43,288 cells; 6 router markers, 1 short (LVS); electrical passes
+   * - H1
+     - ab91e67 to fec8b1c
+     - IHP
+     - closing build from synthesis with the ECO (useful skew on ``shower_ok``); release run
+     - +0.0019 ns (sign-off)
+     - 0
+     - +0.050 ns
+     - 0
+     - 59.1%
+     - 1,109,232 um2
+     - 59,495 cells; SIGNOFF PASS with the release bars; utilization 0.1 point over the own target
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded
@@ -293,3 +315,4 @@ in First synthesis. Run records follow.
    third_run
    backpressure
    closure
+   release_1_0

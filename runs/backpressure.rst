@@ -5,7 +5,7 @@ The tagger registers ``m_tag_ready`` at the port, and one cycle after it falls
 every pipeline register and the list swap hold on the single advance enable.
 There is no skid buffer. The sustained run shows on each final netlist that no
 tag record is lost, duplicated or altered while the sorter applies random
-backpressure. This record gives the run on the final netlists of run F3.
+backpressure. This record gives the runs on the final netlists of runs F3 and H1.
 
 How the run works
 -----------------
@@ -287,3 +287,175 @@ does. No bad netlist made the scoreboard count a duplicated record. Cell delays
 are not simulated. The other testbench runs that apply random backpressure
 (for example ``ready`` and ``lists``) ran on the netlists only in sign-off's
 gatesim. The closing run's netlists have not been run yet.
+
+Run H1
+------
+
+``make signoff`` runs the same workload on the final netlist of each kit of
+the closing build H1 (``scripts/signoff.sh``, own checks). Both netlists come
+from the build whose last ECO ran with the scripts of fec8b1c; the ASAP7
+netlist is that of its routed database, since its ECO left routing markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Netlist SHA-256
+   * - ASAP7
+     - 4269617ff63ab4eed76a94c4123255bc17e5bc8c1dd2eb661b109f21322391b9
+   * - IHP
+     - 3f69214f804a59aa32b38ccfbd6113bab134867dc7213754d7b0104209d576ab
+
+All 20 runs passed. Without backpressure every seed gave 3.000 showers per
+cycle and a latency of 9 cycles on both kits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Seed
+     - Ready low
+     - Records sent and checked
+     - Lost, duplicated, altered
+     - Showers per cycle
+     - Latency
+   * - ASAP7
+     - 1
+     - 944 of 3583
+     - 5649
+     - 0, 0, 0
+     - 1.316
+     - 38
+   * - ASAP7
+     - 2
+     - 1022 of 3797
+     - 5825
+     - 0, 0, 0
+     - 1.290
+     - 42
+   * - ASAP7
+     - 3
+     - 1158 of 3894
+     - 5838
+     - 0, 0, 0
+     - 1.268
+     - 42
+   * - ASAP7
+     - 4
+     - 925 of 3647
+     - 5916
+     - 0, 0, 0
+     - 1.365
+     - 45
+   * - ASAP7
+     - 5
+     - 1143 of 3853
+     - 5812
+     - 0, 0, 0
+     - 1.264
+     - 46
+   * - ASAP7
+     - 6
+     - 847 of 3524
+     - 5641
+     - 0, 0, 0
+     - 1.339
+     - 57
+   * - ASAP7
+     - 7
+     - 893 of 3577
+     - 5599
+     - 0, 0, 0
+     - 1.306
+     - 33
+   * - ASAP7
+     - 8
+     - 932 of 3671
+     - 5779
+     - 0, 0, 0
+     - 1.320
+     - 34
+   * - ASAP7
+     - 9
+     - 1016 of 3707
+     - 5673
+     - 0, 0, 0
+     - 1.279
+     - 35
+   * - ASAP7
+     - 10
+     - 913 of 3649
+     - 5918
+     - 0, 0, 0
+     - 1.367
+     - 45
+   * - IHP
+     - 1
+     - 1017 of 3786
+     - 5927
+     - 0, 0, 0
+     - 1.320
+     - 36
+   * - IHP
+     - 2
+     - 868 of 3594
+     - 5871
+     - 0, 0, 0
+     - 1.375
+     - 34
+   * - IHP
+     - 3
+     - 738 of 3402
+     - 5686
+     - 0, 0, 0
+     - 1.395
+     - 33
+   * - IHP
+     - 4
+     - 891 of 3380
+     - 5542
+     - 0, 0, 0
+     - 1.365
+     - 38
+   * - IHP
+     - 5
+     - 757 of 3271
+     - 5296
+     - 0, 0, 0
+     - 1.333
+     - 37
+   * - IHP
+     - 6
+     - 963 of 3613
+     - 5620
+     - 0, 0, 0
+     - 1.300
+     - 51
+   * - IHP
+     - 7
+     - 890 of 3597
+     - 5749
+     - 0, 0, 0
+     - 1.340
+     - 35
+   * - IHP
+     - 8
+     - 885 of 3664
+     - 5844
+     - 0, 0, 0
+     - 1.343
+     - 35
+   * - IHP
+     - 9
+     - 876 of 3591
+     - 5764
+     - 0, 0, 0
+     - 1.349
+     - 37
+   * - IHP
+     - 10
+     - 922 of 3735
+     - 5944
+     - 0, 0, 0
+     - 1.342
+     - 37

@@ -22,6 +22,11 @@ cause. Every run starts from synthesis with no database of an earlier run.
      - ASAP7, IHP
      - scan chains by clock net, ``scan_out`` through an inverter on ASAP7,
        synchronizer stages paired in the chains; IHP with the fitted wire RC
+   * - H1
+     - ab91e67 to fec8b1c (below)
+     - ASAP7, IHP
+     - the closing build: 10% slew and capacitance margins before routing,
+       the ECO in rounds with useful skew (IHP) and marker cells moved apart
 
 ASAP7 power grid
 ----------------
@@ -390,6 +395,204 @@ A second ASAP7 round with 20 detailed-route iterations stood at the same 36
 markers from its first iteration on and failed the stage again. G2's ASAP7
 figures are therefore without the ECO.
 
+The closing build H1
+--------------------
+
+H1 is one build of both kits from synthesis in a clean clone of the
+repository, with no database of an earlier run. It started as
+``make -k signoff NUM_CORES=6 CPUS_asap7=0-5 CPUS_ihp=6-11`` at ab91e67,
+which added the 10% slew and capacitance margins to the design repair before
+routing. Synthesis to the end of detailed routing took 67 minutes on ASAP7
+(36 of them in detailed routing) and 61 on IHP (31), side by side on six
+cores each. The build did not end in one make run:
+
+- At the detailed-route stage the flow's make started filler placement beside
+  detailed routing on both kits, because it ran the stage's goals under the
+  jobserver of the parallel make. Filler placement stopped at once on the
+  missing routed database::
+
+     [ERROR ORD-0007] .../5_2_route.odb does not exist.
+
+  Detailed routing itself ran to its end on both kits. The flow's make now
+  runs a stage's goals one after another (6605dd0), and the rest of that
+  stage's recipe (filler placement, ``5_route.odb`` and its SDC) was run by
+  hand with the recipe's own command line.
+- The ECO ran three times on the same routed databases, each time with the
+  scripts of a later commit, and the last one is the build's (below).
+
+From ab91e67 to the commit of the last ECO, no input of the stages up to
+detailed routing changed: their content stamps stayed the same, so make
+rebuilt nothing before the ECO. The only change to a flow file of those
+stages is a comment in ``flow/asap7/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after detailed routing
+     - ASAP7
+     - IHP
+   * - Global route, setup WNS (flow's estimate)
+     - +5.4 ps
+     - -0.45 ns, TNS -2.39 ns
+   * - Routed, setup WNS by the ECO's extraction
+     - +15.0 ps
+     - -0.143 ns on 7 endpoints
+   * - Routed, hold WNS
+     - +7.3 ps (fast)
+     - +0.050 ns (fast)
+   * - Router markers
+     - 6 (1 M2 short, 1 M3 spacing, 4 end-of-line)
+     - 0
+   * - Utilization at global route
+     - 58%
+     - 59%
+
+The ECO
+~~~~~~~
+
+The ECO ran four times on the same routed databases, each with the scripts of
+a later commit. The last IHP round is the build's. ASAP7 has no ECO result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scripts
+     - IHP
+     - ASAP7
+   * - 6605dd0, sizing rounds
+     - -0.143 ns on 7 endpoints, then -0.060 ns and -0.039 ns on one, the
+       shower input's claim register (``shower_ok``); stopped in round 3
+     - stopped with IHP
+   * - c10aab8, useful skew
+     - one buffer ahead of ``shower_ok``'s clock pin; round 1 -0.0019 ns,
+       round 2 +0.0019 ns, met
+     - 18 hold buffers for the flow's 10 ps margin, 36 nets routed again,
+       66 markers from iteration 4 to 20; every net routed again, 66 markers
+       (16 shorts) in 43 minutes; the stage failed
+   * - 51592ee, cells under markers moved apart
+     - stopped on an unset variable in a round without markers
+     - stopped with IHP
+   * - fec8b1c
+     - the same as c10aab8: +0.0019 ns, and the views equal those of
+       c10aab8 byte for byte
+     - hold repaired to the 5 ps floor, so no buffer; 3 of the 6 cells under
+       the routed database's markers moved, 13 nets routed again, 87
+       markers; round 2 moved 56 of 79 cells (187 nets) and was stopped for
+       time
+
+``shower_ok`` is loaded from ``s_shower_tvalid`` through eight cells (the
+handshake, the claim, the 2-bit count of complete lists and its compare), and
+its clock arrived 0.21 ns ahead of the registers' mean arrival, from which
+the 50% input budget counts. One sg13g2_buf_4 ahead of its clock pin closed
+the path, and the paths that it launches had room.
+
+Every ECO route of ASAP7 in H1 left markers that the whole route did not
+have, among them metal spacing between the clock root nets
+(``clknet_0_clock_trunk_end_regs``, ``clknet_0_pclk``) and the supply rails
+beside the balance buffers, nets that the ECO did not touch. Each route also
+started with DRT-1231 on the scan enable pin of
+``u_config.g_path[28].entry[6]`` and went on after that net's wires were
+stripped. The cause was not found. ASAP7's final stage therefore ran on the
+routed database itself, copied by hand to ``6_1_fill.odb``, which carries the
+whole route's 6 markers.
+
+Sign-off of H1
+~~~~~~~~~~~~~~
+
+IHP passes the sign-off command, with the release bars, from the main
+checkout (the clone has no lock to compare)::
+
+   PASS  slack        30 of 30 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS vtx_tagger_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+
+Its own checks pass but one (``scripts/signoff.sh --own ihp``)::
+
+   FAIL  utilization 59.1% (1109232 um2 of cells in a core of 1876425 um2), target 58.0% within 1.0 points
+   signoff: 9 passed, 1 failed
+
+ASAP7's whole run (``scripts/signoff.sh asap7``)::
+
+   fail rules/Short/M2: 1 in .../routing/violations.txt: _29645_ and _29649_ at 43.380 27.927 um
+   fail shorts: 1 shorts: _29645_ to _29649_
+   fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances' at (51.79, 111.07)
+   fail pending/*: nothing fails under the pending row vtx_tagger_asap7:electrical: remove the row
+   SIGNOFF FAIL vtx_tagger_asap7 (not signed off): 22 passed; failed: routing, lvs, electrical;
+     open: drc, record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Electrical failed only because its pending row from G2 had nothing left to
+cover: no pin is over a slew or capacitance limit. The run was made in the
+clone, which has no lock to compare and had no ASAP7 views committed yet.
+
+ASAP7's own checks: utilization 58.0%, SLVT share 16.9%, skew 22.7 ps and
+18.5 ps, insertion delay 262.9 ps and 176.4 ps (slow and fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7 G2
+     - ASAP7 H1
+     - IHP F3
+     - IHP H1
+   * - Setup at slow, sign-off
+     - +18.2 ps
+     - +15.0 ps
+     - -0.429 ns
+     - +0.0019 ns
+   * - Hold at fast, sign-off
+     - +5.1 ps
+     - +7.2 ps
+     - +0.025 ns
+     - +0.050 ns
+   * - Electrical
+     - 5 SE pins at 0.3214 ns
+     - pass
+     - pass
+     - pass
+   * - Router markers
+     - 0
+     - 6
+     - 0
+     - 0
+   * - Clock-pin slew at typical
+     - 24.9 ps
+     - 23.5 ps
+     - 130.4 ps
+     - 85.7 ps
+   * - Static IR drop
+     - 1.305%
+     - 1.311%
+     - 0.068%
+     - 0.066%
+   * - Power
+     - 14.50 mW
+     - 14.50 mW
+     - 76.43 mW
+     - 79.85 mW
+   * - Utilization (own check)
+     - 58.0%
+     - 58.0%
+     - 58.6%
+     - 59.1%
+
+The IHP record (``runs/signoff.csv``) was written by two ``--record --only``
+runs on the database of the c10aab8 ECO, whose final database the fec8b1c ECO
+repeated (the same slack to the ps, and views equal byte for byte). The
+release run compared its figures with it and passed.
+
+.. image:: images/vtx_tagger_asap7_h1_final.png
+   :width: 300
+
+.. image:: images/vtx_tagger_ihp_h1_final.png
+   :width: 300
+
+The final layouts of H1, ASAP7 above and IHP below, with the flops of each
+unit coloured: vertex rows green, lanes yellow, configuration cyan, tag
+encoders magenta, shower input red. The tag output, vertex input and APB
+bridge hold few flops, along the east and south edges.
+
 What failed or was not run
 --------------------------
 
@@ -399,7 +602,16 @@ What failed or was not run
   hold buffers, and G2's stitcher brought it to 58.0%.
 - G2's ASAP7 run left 5 scan-enable pins 1.4 ps over the slew limit and one
   V1.S.2 marker, which the router does not check.
-- IHP G1 and the ECO probe had slack runs only. No IHP run since F3 has had a
-  whole sign-off run.
-- The closing run, one ``make signoff`` from a clean checkout at one commit
-  with the ECO as a stage, has not been run.
+- IHP G1 and the ECO probe had slack runs only.
+- H1 did not run as one ``make signoff`` at one commit. Its stages up to
+  detailed routing ran at ab91e67, the rest of the detailed-route recipe by
+  hand, the ECO four times with later scripts, and the ASAP7 final stage on a
+  copy of the routed database made by hand. The sign-off runs and own checks
+  ran as ``scripts/signoff.sh asap7`` and ``scripts/signoff.sh --own ihp``
+  in the clone, and IHP's whole run as its release run from the main
+  checkout, rather than as one ``scripts/signoff.sh`` for both kits.
+- No whole build was run at the release commit. It changes no input of any
+  stage of H1.
+- The cause of the markers in every ASAP7 ECO route is not found, and the
+  ASAP7 ECO has no result.
+- IHP utilization misses the own target by 0.1 point (59.1%).
