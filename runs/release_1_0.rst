@@ -48,13 +48,18 @@ Verdicts
 the build of H1::
 
    SIGNOFF PASS vtx_tagger_ihp: 30 passed; not applicable: frozen, macros, levels, faults
-@A_RELEASE@
+   SIGNOFF FAIL vtx_tagger_asap7 (not signed off): 26 passed; failed: routing, drc, lvs;
+     not applicable: frozen, macros, antenna, levels, faults
 
 The project's own checks (``scripts/signoff.sh``)::
 
    ihp:   signoff: 9 passed, 1 failed      (utilization 59.1%, target 58% within 1 point)
    asap7: signoff: 11 passed, 1 failed    (the one failure is the sign-off command's verdict;
                                            every own check passes)
+
+Both release runs passed ``lock``, ``rebuilt`` (the committed LEF and
+Liberty equal the rebuilt ones) and ``record`` (the figures lie within 2% of
+``runs/signoff.csv``).
 
 Open items
 ----------
