@@ -12,12 +12,12 @@ off.
 Build
 -----
 
-The release comes from the closing build H1 (runs record, Closure runs): both
-kits from synthesis in a clean clone, on six cores each, side by side. The
-release commit changes no input of any stage of H1, only documents, the
-committed views, the sign-off configurations' ``[[rebuilt]]`` entries, the
-pending list and ``runs/signoff.csv``. No whole build was run at the release
-commit itself.
+The release is commit d19fd44. It comes from the closing build H1 (runs
+record, Closure runs): both kits from synthesis in a clean clone, on six cores
+each, side by side. The release commit changes no input of any stage of H1,
+only documents, the committed views, the sign-off configurations'
+``[[rebuilt]]`` entries, the pending list and ``runs/signoff.csv``. No whole
+build was run at the release commit itself.
 
 .. list-table::
    :header-rows: 1
