@@ -34,13 +34,18 @@ CHIP_STRAP_PITCH_ihp    := 75.6
 
 # Settings of detailed routing alone, kept here rather than in config.mk so
 # that a change to them reruns detailed routing and not the stages before it.
-# ASAP7 stops after iteration 5 (the end iteration counts inclusively). Its
-# markers stood still from iteration 4 in runs F2 and F3, and the stubborn-tile
-# iteration after that grew past 45 GB and was killed. route_repair.tcl, which
-# removes the grid vias beside a marker and routes again, made ASAP7 worse in
-# run F3 (the 29 M3 spacing markers became 58), so it runs on IHP only, where
-# it finds no marker.
-DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=5
+# ASAP7 routes up to iteration 20. Run H1 stopped after iteration 5 with six
+# markers between neighbouring cells' pins, and iteration 6 (stubborn tiles)
+# cleared them on H1's own global route in 43 minutes at 16.8 GB. The route
+# must end clean in its own session, since a detailed route of the routed
+# database in a new session adds markers on ASAP7 (trial H1-N in the runs
+# record). v1_keepout.tcl keeps router cuts off the places beside the clock
+# gates' own V1 cuts that break V1.S.2. route_repair.tcl, which removes the
+# grid vias beside a marker and routes again, made ASAP7 worse in run F3 (the
+# 29 M3 spacing markers became 58), so it runs on IHP only, where it finds no
+# marker.
+DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=20 VTX_V1_KEEPOUT_CELLS='ICG*' \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/v1_keepout.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/v1_release.tcl
 DETAIL_ROUTE_ARGS_ihp   := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
 
 # Settings of the timing repair on the routed database, kept here so that a
@@ -53,7 +58,9 @@ DETAIL_ROUTE_ARGS_ihp   := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_re
 # ECO's 5 ps floor only, moves the cells under markers apart in up to three
 # rounds, and does not route every net again.
 ECO_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=20 HOLD_SLACK_MARGIN=5 VTX_ECO_ROUNDS=3 VTX_ECO_FULL_ROUTE=0
-ECO_ROUTE_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp)
+# IHP's ECO also recovers area down to 58.6% of the core, on cells with at
+# least 1 ns of setup room (H1 left 59.1%).
+ECO_ROUTE_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp) VTX_ECO_UTILIZATION=58.6 VTX_AREA_SLACK=1.0
 
 # Functional constraints of each kit
 SDC_asap7 ?= constraints/func/vtx_tagger_asap7.sdc
@@ -127,7 +134,7 @@ $(call stamps,$1)/route.sum: FORCE
 
 $(call stamps,$1)/detail.sum: FORCE
 	@mkdir -p $$(@D)
-	@$$(call digest,flow/$1/config.mk flow/scripts/route_repair.tcl) > $$@.new
+	@$$(call digest,flow/$1/config.mk flow/scripts/route_repair.tcl flow/scripts/v1_keepout.tcl flow/scripts/v1_release.tcl) > $$@.new
 	@echo "$(DETAIL_ROUTE_ARGS_$1)" >> $$@.new
 	$$(update_if_changed)
 

@@ -162,6 +162,126 @@ proc eco_useful_skew {round target} {
   return $buffers
 }
 
+# Capacitance limit and load of each driver pin on a net, as the parasitics
+# read last give them
+proc net_loads {net} {
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -net $net
+  set text [utl::redirectStringEnd]
+  set loads {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> pin limit load slack]} {
+      dict set loads $pin [list $limit $load]
+    }
+  }
+  return $loads
+}
+
+# Downsize cells with room to spare until the core's utilization falls to
+# VTX_ECO_UTILIZATION percent. Each step keeps setup room of VTX_AREA_SLACK
+# through the cell and 10% of capacitance room at every driver it touches.
+# A resized cell's nets lose their extracted parasitics until the next
+# extraction, so the room is wide, and each load is the larger of those
+# before and after the change. With 0.25 ns of room, IHP paths through
+# downsized buffers on long wires read -0.11 ns once routed and extracted.
+proc eco_recover_area {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller]} {
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set goal [expr {$::env(VTX_ECO_UTILIZATION) / 100.0 * $core_area}]
+  set room [sta::time_ui_sta $::env(VTX_AREA_SLACK)]
+  set start_wns [worst_slack -max]
+
+  # Candidates with a smaller drive of the same function, largest saving first
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[regexp {^(clock_|clkbuf|clkload|hold|eco_|ANTENNA|TAP|tap)} $name]
+        || ![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive] || $drive < 2} {
+      continue
+    }
+    set smaller ""
+    foreach size {16 12 8 6 4 3 2 1} {
+      if {$size < $drive && [set lib_cell [get_lib_cells -quiet */$stem$size]] ne ""
+          && ![get_property [lindex $lib_cell 0] dont_use]} {
+        set smaller [get_name [lindex $lib_cell 0]]
+        set smaller_master [[ord::get_db] findMaster $smaller]
+        break
+      }
+    }
+    if {$smaller eq ""} {
+      continue
+    }
+    set saving [expr {double([$master getWidth] - [$smaller_master getWidth]) * [$master getHeight]}]
+    lappend candidates [list $saving $name [$master getName] $smaller]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+
+  set swapped 0
+  foreach candidate $candidates {
+    if {$used <= $goal} {
+      break
+    }
+    lassign $candidate saving name original smaller
+    set cell [get_cells $name]
+    set pins [get_pins -of_objects $cell]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock"]] > 0} {
+      continue
+    }
+    set worst 1e30
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < 2 * $room} {
+      continue
+    }
+    set nets [get_nets -quiet -of_objects $pins]
+    set loads_before {}
+    foreach net $nets {
+      set loads_before [dict merge $loads_before [net_loads $net]]
+    }
+    replace_cell $cell $smaller
+    set worst 1e30
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    set ok [expr {$worst >= $room && [worst_slack -max] >= $start_wns}]
+    foreach net $nets {
+      dict for {pin figures} [net_loads $net] {
+        lassign $figures limit load
+        if {[dict exists $loads_before $pin]} {
+          set load [expr {max($load, [lindex [dict get $loads_before $pin] 1])}]
+        }
+        if {$limit > 0 && $load > 0.9 * $limit} {
+          set ok 0
+        }
+      }
+    }
+    if {!$ok} {
+      replace_cell $cell $original
+      continue
+    }
+    set used [expr {$used - $saving}]
+    incr swapped
+  }
+  utl::info FLW 988 "Area recovery: $swapped cells downsized, utilization [format %.2f [expr {100.0 * $used / $core_area}]]%."
+  return $swapped
+}
+
 # Find the cells under each marker of a detailed-route report. The router
 # cannot clear a marker between the pins of two cells that stand too close
 # (ASAP7, closing build: the same M2 short and end-of-line markers survived
@@ -232,6 +352,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing_helper -setup
   if {[env_var_exists_and_non_empty VTX_SKEW_BUFFER]} {
     eco_useful_skew $round $::env(SETUP_SLACK_MARGIN)
+  }
+
+  # Recover area in the first round where VTX_ECO_UTILIZATION is set. The
+  # slew and capacitance margins of the placement and tree repairs left IHP
+  # run H1 at 59.1% of the core in cells.
+  if {$round == 1 && [env_var_exists_and_non_empty VTX_ECO_UTILIZATION]} {
+    eco_recover_area
   }
   repair_timing_helper -hold
 
