@@ -180,10 +180,9 @@ proc net_loads {net} {
 # Downsize cells with room to spare until the core's utilization falls to
 # VTX_ECO_UTILIZATION percent. Each step keeps setup room of VTX_AREA_SLACK
 # through the cell and 10% of capacitance room at every driver it touches.
-# A resized cell's nets lose their extracted parasitics until the next
-# extraction, so the room is wide, and each load is the larger of those
-# before and after the change. With 0.25 ns of room, IHP paths through
-# downsized buffers on long wires read -0.11 ns once routed and extracted.
+# The room is wide because the changed nets are routed again afterwards.
+# With 0.25 ns, IHP paths through downsized cells read -0.11 ns once their
+# nets were routed again and extracted (trial H1-A).
 proc eco_recover_area {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

@@ -18,10 +18,8 @@ set m2 [$tech findLayer M2]
 set nm [expr {[$block getDbUnitsPerMicron] / 1000.0}]
 set corner [expr {23 * $nm}]
 
-# M2 track pattern
-set ys [[$block findTrackGrid $m2] getGridY]
-set origin [lindex $ys 0]
-set pitch [expr {[lindex $ys 1] - $origin}]
+# M2 tracks, whose spacing varies within a row (36 and 45 nm)
+set tracks [[$block findTrackGrid $m2] getGridY]
 
 # Own V1 cuts and M1 signal pin shapes of a master, in its frame
 proc master_shapes {master v1 m1} {
@@ -91,9 +89,12 @@ foreach inst [$block getInsts] {
     set centre [expr {($y0 + $y1) / 2.0}]
 
     # Tracks whose cuts would sit diagonally closer than the rule
-    set first [expr {int(floor(($centre - $size - $corner - $origin) / double($pitch)))}]
-    for {set k $first} {$k <= $first + 4} {incr k} {
-      set track [expr {$origin + $k * $pitch}]
+    set first [lsearch -sorted -integer -bisect $tracks [expr {int(floor($centre - $size - $corner))}]]
+    for {set k [expr {max($first, 0)}]} {$k < [llength $tracks]} {incr k} {
+      set track [lindex $tracks $k]
+      if {$track > $centre + $size + $corner} {
+        break
+      }
       set gap [expr {abs($track - $centre) - $size}]
       if {$gap < 0 || $gap >= $corner} {
         continue
