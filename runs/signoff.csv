@@ -7,14 +7,14 @@ vtx_tagger_asap7,die_area_um2,14292.2
 vtx_tagger_asap7,die_aspect,1.19999
 vtx_tagger_asap7,excepted_endpoints,3096
 vtx_tagger_asap7,exceptions,18
-vtx_tagger_asap7,hold_slack_ns,0.00721
+vtx_tagger_asap7,hold_slack_ns,0.007085
 vtx_tagger_asap7,max_delays_ns,32.7688
 vtx_tagger_asap7,period_ns,0.92293
-vtx_tagger_asap7,power_mw,14.5006
-vtx_tagger_asap7,setup_slack_ns,0.014971
+vtx_tagger_asap7,power_mw,14.5008
+vtx_tagger_asap7,setup_slack_ns,0.014922
 vtx_tagger_asap7,synth_cells,42011
 vtx_tagger_asap7,timed_endpoints,39744
-vtx_tagger_asap7,wire_length_um,264571
+vtx_tagger_asap7,wire_length_um,264563
 vtx_tagger_ihp,bench_latency_cycles,9
 vtx_tagger_ihp,bench_showers_per_cycle,3
 vtx_tagger_ihp,cell_area_um2,1.10923e+06
