@@ -132,9 +132,9 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
      - moderate
      - Every run since F3 starts from synthesis, and the closing figures
        come from one commit built from synthesis on both kits.
-     - Runs G1, G2 and the closing build H1, both kits from synthesis in a
-       clean clone (H1's ECO ran with scripts of later commits, and its ASAP7
-       final stage ran on the routed database)
+     - Runs G1, G2, H1 and the closing build J1, both kits from synthesis in
+       a clean clone (J1 reran both kits from detailed routing at b9f0bd5,
+       the rest at a310d79 with the same content stamps)
    * - R3-2
      - The timing ECO reads a sign-off run's parasitics, so the routed
        database cannot be built without a sign-off run in between.
@@ -143,12 +143,12 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
        as a stage of the flow with its own database and digest.
      - ECO probe on a copy of F3: its start slack equals sign-off's
        (-0.4286 ns). Run H1: the IHP ECO's last round read +0.0019 ns, and
-       sign-off read the same
+       sign-off read the same; run J1: +0.0088 ns and +0.0089 ns
    * - R3-3
      - The ASAP7 die is 1.19 tall to 1 wide, while the outline is 1.2 to 1.
      - moderate
      - The die keeps the core and takes its shape (109.134 x 130.96 um).
-     - Runs G1, G2 and H1, sign-off goal ``die_aspect`` 1.200
+     - Runs G1, G2, H1 and J1, sign-off goal ``die_aspect`` 1.200
    * - R3-4
      - 12% of the ASAP7 cells are hold buffers on scan hops between flops of
        different clock gates.
@@ -161,5 +161,5 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
      - minor
      - The specification states 0 after reset on both kits, and an inverter
        presents the ASAP7 tail flop's true output.
-     - Four-state reset simulation of the final netlists of G2 and H1 (16 of
-       16), scan shift test on G2 and H1 (33 of 33)
+     - Four-state reset simulation of the final netlists of G2, H1 and J1
+       (16 of 16), scan shift test on G2, H1 and J1 (33 of 33)

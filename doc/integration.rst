@@ -260,8 +260,9 @@ clock check of the final layout.
      - insertion at most 2.7 ns
      - at most 0.6 ns
 
-The clock check of the final layout of run H1 reads an insertion delay of
-262.9 ps (slow) and 176.4 ps (fast) on ASAP7, and 2.383 ns (slow) and 0.997 ns (fast) on IHP.
+The clock check of the final layout of run J1 reads an insertion delay of
+262.9 ps (slow) and 176.4 ps (fast) on ASAP7, and 2.379 ns (slow) and 1.000 ns
+(fast) on IHP.
 
 Port budgets
 ------------
@@ -441,18 +442,18 @@ crossings over each instance, may use what the macro leaves.
    * - Limit per rail
      - 2%
      - 3%
-   * - Macro drop, worse rail (run H1)
+   * - Macro drop, worse rail (run J1)
      - 1.311%
-     - 0.066%
+     - 0.067%
    * - Left for your grid
      - 2% less the macro drop
      - 3% less the macro drop
    * - Power of one instance on the testbench workload
      - 14.50 mW
-     - 79.85 mW
+     - 79.62 mW
 
-These figures come from run H1. They leave 0.689% for your grid on ASAP7 and
-2.934% on IHP.
+These figures come from run J1. They leave 0.689% for your grid on ASAP7 and
+2.933% on IHP.
 
 Scan
 ----
@@ -461,7 +462,7 @@ Full scan uses eight chains of equal length, one for each pair of
 ``scan_in[i]`` and ``scan_out[i]``, with all flops of both clocks on a
 chain. Each chain starts on a ``clk`` register and ends on a ``clk`` register
 that resets to 0 (a counter snapshot copy). Each port is buffered into or out
-of its chain. Run H1 has 9,426 scan flops on each kit.
+of its chain. Run J1 has 9,426 scan flops on each kit.
 
 .. list-table::
    :header-rows: 1
@@ -524,17 +525,17 @@ chain and a four-state reset simulation of the final netlist.
      - ASAP7
      - IHP SG13G2
    * - Verdict
-     - SIGNOFF FAIL: routing, lvs and drc open; own checks pass
-     - SIGNOFF PASS with the release bars; own utilization check 59.1%, missed
+     - SIGNOFF PASS with the release bars; own checks pass
+     - SIGNOFF PASS with the release bars; own checks pass
    * - Worst setup slack
-     - +15.0 ps
-     - +0.0019 ns
+     - +14.9 ps
+     - +0.0089 ns
    * - Worst hold slack
-     - +7.2 ps
+     - +7.1 ps
      - +0.050 ns
    * - Utilization (target 58%)
      - 58.0%
-     - 59.1% (missed by 0.1 point)
+     - 58.6%
 
 These are not covered:
 
@@ -550,26 +551,7 @@ These are not covered:
 Open items
 ~~~~~~~~~~
 
-Each item stands in ``signoff/pending`` with its figure from run H1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kit
-     - Item
-     - Figure
-     - What it means for you
-   * - ASAP7
-     - Routing and LVS
-     - 6 router markers, among them an M2 short between two nets inside the
-       macro at (43.38, 27.93) um
-     - The ASAP7 GDS is not fit for tape-out until the markers are cleared.
-       The pins and the views are not affected.
-   * - ASAP7
-     - DRC
-     - One V1.S.2 marker (corner-to-corner V1 spacing) at (51.79, 111.07) um, in the 36 of 154 windows that the deck ran on
-     - As above.
-   * - IHP
-     - Utilization
-     - 59.1% of the core in cells, target 58% within 1 point
-     - None. The outline is unchanged.
+None: ``signoff/pending`` is empty. On ASAP7 the router keeps its V1 cuts off
+the places beside the clock gates' own cuts that break V1.S.2, and the deck
+checks 36 of the die's 154 windows, so a pair beside a scan flop would only
+show in your own run of the deck on the whole GDS.

@@ -417,11 +417,19 @@ left five ASAP7 scan-enable pins at 0.3214 ns (limit 0.32 ns) and one IHP
 register output at 309.8 fF (limit 300 fF). Run H1 used them, and no pin is over a slew or capacitance limit on
 either kit (runs record, Closure runs).
 
-ASAP7's detailed route stops after iteration 5, because its markers stood
-still from iteration 4 in runs F2 and F3 and the next iteration grew past
-45 GB. On IHP, global routing keeps Metal2 and Metal3 sparser, a hook removes
-the grid vias beside a detailed-route marker and routes again, and fill has no
-decap cells, which break the Metal1 rules when placed after routing.
+ASAP7's detailed route runs up to iteration 20 and must end without a marker
+in its own session, because a detailed route of the routed database in a new
+session adds markers on this layout even when nothing has changed (trial
+H1-N in the runs record). Runs F2 and F3 stopped it after iteration 5, since
+their markers stood still in the grid's via stacks and the next iteration grew
+past 45 GB. With the redesigned grid, iteration 6 cleared the markers of H1.
+Before the route, V1 keep-outs are placed on the clock gates' signal pins
+wherever a router cut would stand closer than 23 nm corner to corner to one
+of the gate's own V1 cuts (V1.S.2, which the router does not know), and they
+are removed after it. On IHP, global routing keeps Metal2 and Metal3 sparser,
+a hook removes the grid vias beside a detailed-route marker and routes again,
+and fill has no decap cells, which break the Metal1 rules when placed after
+routing.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,7 +443,8 @@ constraints again. The repair works in rounds. Each round repairs setup and
 then hold on the parasitics read last. Where VTX_SKEW_BUFFER is set (IHP), a
 register that still misses setup by the ECO margin, while the paths that it
 launches have room, gets up to two buffers ahead of its clock pin. The round
-gives the cells under the last route's markers a site of room on each side,
+recovers area on IHP in its first round (below), gives the cells under the
+last route's markers a site of room on each side,
 legalizes the new, resized and padded cells while the others stay put, routes
 the changed nets again, repairs antennas where the new wires break the rule,
 and extracts the result. Rounds go on while setup or hold misses at any corner
@@ -467,6 +476,23 @@ writes the parasitics of each corner (``6_final.slow.spef``,
    * - Detailed-route iterations
      - up to 20
      - the router's default
+   * - Area recovery, first round
+     - none
+     - down to 58.6% of the core, on cells with 1 ns of setup room
+
+The area recovery downsizes cells that have a smaller drive of the same
+function, largest saving first, outside the clock network. A change stays
+only if every path through the cell keeps 1 ns of setup slack, the worst
+slack of the design does not fall, and every driver on the cell's nets keeps
+10% of its capacitance limit. The room is wide because the changed nets are
+routed again: with 0.25 ns, paths through downsized cells missed by 0.11 ns
+once routed (trial H1-A). The slew and capacitance margins of the earlier
+repairs, which the electrical checks need, had left IHP at 59.1% of the core
+in run H1.
+
+On ASAP7 the ECO finds nothing to repair once the route is clean and timing
+is met, and then routes nothing. Any ECO route there would add markers, as
+every one of run H1 did.
 
 The ASAP7 settings that differ from the flow's stand in the Makefile
 (``ECO_ROUTE_ARGS_asap7``), so that a change to them reruns the ECO alone.

@@ -299,6 +299,50 @@ standard-cell area after detailed placement.
      - 59.1%
      - 1,109,232 um2
      - 59,495 cells; SIGNOFF PASS with the release bars; utilization 0.1 point over the own target
+   * - H1-R
+     - 0cc624f
+     - ASAP7
+     - H1's global route, detailed route to iteration 20; ECO, final stage and whole sign-off run in a scratch clone
+     - +15.0 ps (sign-off)
+     - 0
+     - +7.2 ps
+     - 0
+     - 58.0%
+     - 7,596 um2
+     - 0 router markers after iteration 6; 1 V1.S.2; routing and LVS pass
+   * - H1-B
+     - 0cc624f
+     - IHP
+     - H1's routed database, ECO with area recovery to 58.6% at 1 ns of room
+     - +0.0088 ns (ECO's extraction)
+     - 0
+     - +0.050 ns
+     - 0
+     - 58.6%
+     - 
+     - 1,303 cells downsized, 2,160 nets routed again, two rounds
+   * - J1
+     - a310d79, b9f0bd5
+     - ASAP7
+     - closing build from synthesis, route to iteration 6 with V1 keep-outs on the clock gates; release run
+     - +14.9 ps (sign-off)
+     - 0
+     - +7.1 ps
+     - 0
+     - 58.0%
+     - 7,596 um2
+     - 43,288 cells; 0 router markers, 0 DRC; SIGNOFF PASS with the release bars; own checks pass
+   * - J1
+     - a310d79, b9f0bd5
+     - IHP
+     - closing build from synthesis with the ECO's area recovery (1,303 cells); release run
+     - +0.0089 ns (sign-off)
+     - 0
+     - +0.050 ns
+     - 0
+     - 58.6%
+     - 1,099,916 um2
+     - 59,545 cells; SIGNOFF PASS with the release bars; own checks pass
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded

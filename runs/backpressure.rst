@@ -459,3 +459,24 @@ cycle and a latency of 9 cycles on both kits.
      - 0, 0, 0
      - 1.342
      - 37
+
+Run J1
+------
+
+The closing build J1 ran the same ten seeds on the final netlist of each kit
+(``scripts/signoff.sh`` in ``make -k signoff`` at b9f0bd5). Each run
+passed, with 0 records lost, duplicated or altered, 3.000 showers per cycle
+and a latency of 9 cycles without backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Netlist SHA-256 (first 16 digits)
+     - Result
+   * - ASAP7
+     - 4269617ff63ab4ee
+     - PASS backpressure asap7: 10 of 10 runs passed
+   * - IHP
+     - 3b2203c5f4e2799a
+     - PASS backpressure ihp: 10 of 10 runs passed

@@ -593,6 +593,240 @@ unit coloured: vertex rows green, lanes yellow, configuration cyan, tag
 encoders magenta, shower input red. The tag output, vertex input and APB
 bridge hold few flops, along the east and south edges.
 
+Trials on the H1 databases
+--------------------------
+
+Each trial below restarts one stage of H1 from H1's own database, in a scratch
+clone at 0cc624f with the script named, so that its result is what the next
+build gives at that stage. The trials ran side by side on up to six threads
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Start
+     - Change
+     - Result
+   * - H1-N
+     - ASAP7 ``5_route.odb``
+     - a detailed route in a new session, with nothing changed and iteration
+       0 only
+     - 46 markers at 90% of iteration 0, then DRT-1231 on the scan enable
+       pin of ``u_config.g_path[28].entry[6]``, the same pin as in every ECO
+       route; stopped
+   * - H1-R
+     - ASAP7 ``5_1_grt.odb``
+     - detailed route up to iteration 20 (H1: 5)
+     - 6 markers after iterations 4 and 5, as in H1, and 0 after iteration 6
+       (stubborn tiles); 43 minutes, 16.8 GB
+   * - H1-K
+     - ASAP7 ``5_1_grt.odb``
+     - H1-R with V1 keep-outs beside the own cuts of every cell that has
+       them (65,281 on signal pins)
+     - 17,087 markers after iteration 0 (H1: 16,019), 2,495 after
+       iteration 3 (H1: 57); stopped
+   * - H1-KI
+     - ASAP7 ``5_1_grt.odb``
+     - H1-R with keep-outs on the clock gates (``ICG*``) only, 12,512,
+       on tracks counted at one pitch
+     - 0 markers after iteration 6 (62 minutes on three cores), but H1's
+       V1.S.2 pair stayed, since no keep-out stood at its place (see J1)
+   * - H1-A
+     - IHP ``5_route.odb``
+     - ECO with area recovery to 58.5%, at 0.25 ns of setup room
+     - 1,860 cells downsized (58.54%), 3,143 nets routed again; round 1
+       -0.111 ns on 19 endpoints, every one of the ten worst through a
+       downsized buffer; stopped
+   * - H1-B
+     - IHP ``5_route.odb``
+     - ECO with area recovery to 58.6%, at 1.0 ns of room, loads taken
+       before and after the change
+     - 1,303 cells downsized (58.60%), 2,160 nets routed again; round 1
+       -0.0201 ns on 2 endpoints, round 2 +0.0088 ns, met
+
+H1-N settles the question that H1 left open. A detailed route of the routed
+ASAP7 database in a new session adds markers and loses the access point of one
+scan-enable pin even when nothing has changed, so no ECO route can be clean on
+this layout, whatever the ECO does. The main route therefore has to end clean
+in its own session. H1-R shows that it does, one iteration after the point
+where H1 stopped: the iteration-5 limit dates from runs F2 and F3, whose
+markers stood still in the grid's via stacks and whose next iteration grew
+past 45 GB, and the grid has been redesigned since. With no marker and timing
+met (setup +15.0 ps, hold +7.3 ps at the ECO's extraction), ASAP7's ECO
+changes nothing and routes nothing.
+
+The rest of a whole sign-off run of H1-R, in the scratch clone without a lock,
+passed but for the pending rows of routing and LVS, which had nothing left to
+cover, and one V1.S.2 marker::
+
+   fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (51.79, 111.07)
+   SIGNOFF FAIL vtx_tagger_asap7 (not signed off): 25 passed; failed: routing, lvs; open: drc
+
+The marker is the same one as in H1, and the only one on the whole die: a
+router cut on a pin of an ICGx8DC clock gate, 10 nm to the side of and 18 nm
+below the cell's own internal V1 cut, so 20.6 nm corner to corner against
+23 nm. The router checks only the technology LEF's 18 nm. A keep-out on V1
+over the places where a router cut would stand that close to a cell's own cut
+tells the router, and ``flow/scripts/v1_release.tcl`` removes the keep-outs
+after the route. On every cell with internal cuts (H1-K) the keep-outs took
+too many access points of the scan flops, and the route did not converge. The
+build keeps them on the clock gates only. The pair of run G2 at (63.29, 3.41) um was not
+traced to its cell, and a pair beside a scan flop's own cut would still go
+through.
+
+IHP's utilization is recovered in the ECO, since the slew and capacitance
+margins that added the area serve the electrical checks. The recovery takes
+the cells that have a smaller drive of the same function, largest saving
+first, outside the clock network, and keeps a change only if every path
+through the cell keeps the setup room and every driver on its nets keeps 10%
+of its capacitance limit. In H1-A, with 0.25 ns of room, every one of the ten worst
+paths after routing ran through downsized cells, up to four on one path,
+whose nets had been routed again. The recovery had judged them on the
+extracted parasitics of the old wires, which a resized cell keeps (checked on
+one buf_16 output: 0.24 pF of wire before and after), so the loss came from
+the new wires and the legalized places. H1-B keeps 1 ns of room and met setup
+after its second round.
+
+The closing build J1
+--------------------
+
+J1 builds both kits from synthesis in a clean clone, with no database of an
+earlier run, as ``make -k signoff NUM_CORES=6 CPUS_asap7=0-5 CPUS_ihp=6-11``.
+It started at a310d79. Every stage up to detailed routing gave the same
+databases as H1 (the flow's checksums of ``1_synth.odb``, ``4_1_cts.odb``,
+ASAP7's ``5_1_grt.odb`` and IHP's ``5_2_route.odb`` are equal), so the trials
+above predicted its later stages.
+
+The V1 keep-outs of a310d79 counted the M2 tracks at one pitch, while the
+tracks stand 36 and 45 nm apart within a row. Trial H1-KI, which used them,
+routed clean but kept H1's V1.S.2 pair, because no keep-out stood at its
+place. b9f0bd5 places them on the tracks as laid out. ASAP7's detailed route
+in J1 was stopped, the clone was brought to b9f0bd5, and ``make -k
+final-asap7`` reran ASAP7 from detailed routing, the only stage whose inputs'
+content had changed. The content stamps of every other stage of both kits are
+the same at a310d79 and b9f0bd5 (the ECO script's change is a comment), and
+IHP ran on without a restart. The sign-off and the own checks then ran as
+``make -k signoff`` at b9f0bd5, which rebuilt nothing.
+
+The content rule also reran IHP from detailed routing at b9f0bd5: the
+detailed-route digest of each kit holds the keep-out scripts, which only
+ASAP7 runs, so the keep-out fix changed IHP's digest as well. IHP's stages
+from detailed routing on therefore ran twice, at a310d79 and at b9f0bd5, with
+the same inputs, and the second run is the build's. A digest of each kit's
+own scripts would have spared it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7 H1
+     - ASAP7 J1
+     - IHP H1
+     - IHP J1
+   * - Router markers after detailed routing
+     - 6
+     - 0 (iteration 6)
+     - 0
+     - 0
+   * - V1.S.2 pairs on the whole die (the deck's rule alone, run on the GDS)
+     - 1
+     - 0
+     - not applicable
+     - not applicable
+   * - Setup at slow, sign-off
+     - +15.0 ps
+     - +14.9 ps
+     - +0.0019 ns
+     - +0.0089 ns
+   * - Hold at fast, sign-off
+     - +7.2 ps
+     - +7.1 ps
+     - +0.050 ns
+     - +0.050 ns
+   * - Clock-pin slew at typical
+     - 23.5 ps
+     - 23.5 ps
+     - 85.7 ps
+     - 84.7 ps
+   * - Static IR drop
+     - 1.311%
+     - 1.311%
+     - 0.066%
+     - 0.067%
+   * - Power
+     - 14.50 mW
+     - 14.50 mW
+     - 79.85 mW
+     - 79.62 mW
+   * - Utilization (own check)
+     - 58.0%
+     - 58.0%
+     - 59.1%
+     - 58.6%
+
+ASAP7's detailed route left 16,034 markers after iteration 0, 8 after
+iterations 4 and 5 and none after iteration 6, in 38 minutes (17.3 GB) with 25,824
+keep-outs on the clock gates. Its ECO found nothing to repair and routed
+nothing::
+
+   [INFO FLW-0975] ECO round 1: 0 nets to route again.
+   [INFO FLW-0980] ECO round 1 changed nothing.
+   [INFO FLW-0971] ECO left no routing marker.
+
+IHP's ECO repeated trial H1-B line for line::
+
+   [INFO FLW-0988] Area recovery: 1303 cells downsized, utilization 58.60%.
+   [INFO FLW-0975] ECO round 1: 2160 nets to route again.
+   [INFO FLW-0973] ECO round 1: setup misses at 2 endpoints, hold at 0, port paths' hold WNS 0.0723 ns.
+   [INFO FLW-0982] ECO round 2 meets setup and hold at every corner.
+
+Sign-off of J1
+~~~~~~~~~~~~~~
+
+Both levels pass the sign-off command with the release bars, from the main
+checkout with ``build`` linked to J1's build folder::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS vtx_tagger_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS vtx_tagger_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+
+Both release runs passed ``lock``, ``rebuilt`` (with J1's views committed)
+and ``record``. The ASAP7 rows of ``runs/signoff.csv`` were written again
+from J1 by two ``--record --only`` runs. The IHP rows stay those of H1, which
+J1's figures matched within the record's tolerance.
+
+The own checks of ``make -k signoff`` at b9f0bd5 (``scripts/signoff.sh``)
+all passed, 21 of them, with each must-fail run failing::
+
+   pass  utilization 58.0% (7650 um2 of cells in a core of 13188 um2), target 58.0% within 1.0 points
+   pass  SLVT share 16.9% (7308 of 43288 cells), at most 32%
+   pass  utilization 58.6% (1099916 um2 of cells in a core of 1876425 um2), target 58.0% within 1.0 points
+   PASS backpressure asap7: 10 of 10 runs passed
+   PASS backpressure ihp: 10 of 10 runs passed
+   signoff: 21 passed, 2 failed
+
+The two failures are the sign-off command's whole runs in the clone. They
+failed only on what the commit after the build changes: the committed views
+were still H1's (``rebuilt``), and ASAP7's pending rows for routing, LVS and
+DRC had nothing left under them. Skew and insertion delay were 22.8 ps and
+262.9 ps (ASAP7, slow), 18.6 ps and 176.4 ps (fast), 0.511 ns and 2.379 ns
+(IHP, slow) and 0.210 ns and 1.000 ns (fast). Scan shift passed 33 of 33 and
+the four-state reset simulation 16 of 16 on each kit.
+
+.. image:: images/vtx_tagger_asap7_j1_final.png
+   :width: 300
+
+.. image:: images/vtx_tagger_ihp_j1_final.png
+   :width: 300
+
+The final layouts of J1, ASAP7 above and IHP below, with the flops of each
+unit coloured: vertex rows green, lanes yellow, configuration cyan, tag
+encoders magenta, shower input red. The tag output, vertex input and APB
+bridge hold few flops, along the east and south edges.
+
 What failed or was not run
 --------------------------
 
@@ -614,4 +848,16 @@ What failed or was not run
   stage of H1.
 - The cause of the markers in every ASAP7 ECO route is not found, and the
   ASAP7 ECO has no result.
-- IHP utilization misses the own target by 0.1 point (59.1%).
+- IHP utilization missed the own target by 0.1 point in H1 (59.1%); J1 has
+  58.6%.
+- J1 is not one make run at one commit. ASAP7's detailed route was stopped at
+  a310d79 and rerun at b9f0bd5, and IHP's stages from detailed routing ran
+  twice with the same inputs, the second time at b9f0bd5. The release runs
+  were made from the main checkout at the commit after the build, with J1's
+  views committed and the pending rows removed.
+- The IHP record rows were not written again from J1.
+- The V1 keep-outs cover the clock gates only. A V1.S.2 pair beside a scan
+  flop's own cut would go through to the deck, which checks 36 of 154
+  windows of the ASAP7 die. As a diagnosis, not committed, the deck's lines for
+  this one rule were run on the whole J1 die and found none.
+- The detailed-route digest holds the ASAP7 keep-out scripts for both kits.
