@@ -47,6 +47,10 @@ CHIP_STRAP_PITCH_ihp    := 75.6
 DETAIL_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=20 VTX_V1_KEEPOUT_CELLS='ICG*' \
   PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/v1_keepout.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/v1_release.tcl
 DETAIL_ROUTE_ARGS_ihp   := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_repair.tcl
+# Scripts that each kit's detailed route reads, and only those, in its digest,
+# so that an edit of one kit's script does not rerun the other kit's route
+DETAIL_ROUTE_SCRIPTS_asap7 := flow/scripts/v1_keepout.tcl flow/scripts/v1_release.tcl
+DETAIL_ROUTE_SCRIPTS_ihp   := flow/scripts/route_repair.tcl
 
 # Settings of the timing repair on the routed database, kept here so that a
 # change reruns the ECO alone. It routes a few nets again, so ASAP7 takes more
@@ -134,7 +138,7 @@ $(call stamps,$1)/route.sum: FORCE
 
 $(call stamps,$1)/detail.sum: FORCE
 	@mkdir -p $$(@D)
-	@$$(call digest,flow/$1/config.mk flow/scripts/route_repair.tcl flow/scripts/v1_keepout.tcl flow/scripts/v1_release.tcl) > $$@.new
+	@$$(call digest,flow/$1/config.mk $(DETAIL_ROUTE_SCRIPTS_$1)) > $$@.new
 	@echo "$(DETAIL_ROUTE_ARGS_$1)" >> $$@.new
 	$$(update_if_changed)
 
