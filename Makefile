@@ -285,3 +285,4 @@ signoff: final-all
 test:
 	scripts/test.sh
 include flow/views.mk
+include flow/eco.mk

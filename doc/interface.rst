@@ -234,7 +234,8 @@ Tag record (48 bits)
      - Number of compatible slots, 0 to 32
    * - [20]
      - no vertex
-     - Set when the count is 0
+     - Set for a present record whose count is 0. From release 1.1 the count
+       is 0 whenever z0 or t0 saturated.
    * - [32:21]
      - z0
      - signed, 1 mm
@@ -267,8 +268,10 @@ Each present shower record is extrapolated to the beam line.
   the path-length table. \|s\| saturates at 32767, so s = -32768 reads entry 31.
   In integers, t0 = sat12(floor((t*512 - r*g + 256) / 512)).
 
-A saturation flag is set when the unsaturated value lies outside
-[-2048, 2047].
+A saturation flag is set when the rounded value, before saturation, lies
+outside [-2048, 2047]. For z0 that is floor((z*2048 - r*s + 1024) / 2048), so
+an exact value of 2047.5 sets the flag and -2048.5 does not. The same holds for
+t0 with floor((t*512 - r*g + 256) / 512).
 
 Each valid vertex entry is turned into bounds when its beat is accepted, with
 the half-widths hz and ht of the WINDOW register as they stand in that cycle:
@@ -276,8 +279,35 @@ the half-widths hz and ht of the WINDOW register as they stand in that cycle:
 - zlo = sat12(z - hz), zhi = sat12(z + hz)
 - tlo = sat12(t - ht), thi = sat12(t + ht)
 
-Slot v is compatible with a shower when it is valid, zlo <= z0 <= zhi and
-tlo <= t0 <= thi. Both bounds are inclusive.
+Slot v is compatible with a shower when it is valid, neither z0 nor t0
+saturated, zlo <= z0 <= zhi and tlo <= t0 <= thi. Both bounds are inclusive.
+
+Saturated extrapolations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, a present shower whose z0 or t0 saturated is compatible with
+no slot. Its tag record carries vertex index 0, count 0 and the no-vertex flag,
+and it counts in ``m_tag_untagged`` and in the UNTAGGED counter like any other
+record with the no-vertex flag. Its cluster ID, z0, t0, both saturation flags
+and the truncated-list flag are reported as before. Ports, registers, latency,
+throughput and flow control are the same in both releases.
+
+Release 1.0 compared the clipped value. A clipped z0 of 2047 then lies inside
+every slot whose zhi saturated at 2047, so a shower that points far outside the
+range was tagged with a vertex near the edge. For example, a vertex at z = 2000
+with hz = 100 has zhi = sat12(2100) = 2047, and a shower whose unsaturated z0
+is 3000 reads 2047 and was tagged with that slot. The same holds at -2048 and
+for t0. An extrapolation that left the range says only that the shower does
+not point at the beam line within the range, so it is tagged with no vertex.
+
+Note that this also drops a shower whose rounded value lies just outside the
+range but within the window of a slot at the edge. With hz = 100, a vertex at
+z = 2000 and a shower at z = 2050 with r = 0, 1.0 gave vertex 0 with count 1,
+and 1.1 gives no vertex. Such a shower lies at most hz (255 mm) or ht
+(2.55 ns) beyond the range.
+
+An absent record is all zero whatever its data would give. A list swap, a hold
+of advance or a reset acts on a saturated shower as on any other.
 
 Tag output and flow control
 ---------------------------
@@ -515,7 +545,8 @@ The counters advance as follows.
      - Its present records
      - The beat is loaded into the output register
    * - UNTAGGED
-     - Its present records with the no-vertex flag
+     - Its present records with the no-vertex flag, saturated ones
+       included from release 1.1
      - The beat is loaded into the output register
    * - LISTS
      - 1 for a vertex beat with ``s_vertex_tlast``, also when that beat is
@@ -591,8 +622,9 @@ transfer that waits for the core. A shorter core reset still clears the core,
 but a transfer in flight may then be carried out again after the reset and end
 without ``pslverr``.
 
-A write in flight when ``presetn`` falls may or may not take effect in the
-core. Until the APB reset acts, on the third ``pclk`` edge after ``presetn``
+A write, or an EVENTS read with its snapshot, in flight when ``presetn`` falls
+may or may not take effect in the core. After an APB reset, read EVENTS again
+before the other counters. Until the APB reset acts, on the third ``pclk`` edge after ``presetn``
 falls, a transfer that was waiting for the core can still end, so ``pready``
 may rise and ``prdata`` change in those cycles.
 

@@ -513,6 +513,49 @@ among them markers on clock root nets that the ECO did not touch. H1's ASAP7
 final stage therefore ran on the routed database itself, with the whole
 route's 6 markers (runs record, Closure runs).
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 tags a shower whose z0 or t0 saturated with no vertex (interface
+specification, Saturated extrapolations). It is made as an ECO on each kit's
+released layout of 1.0, which stays buildable as it is. The RTL change, and the
+testbench and model changes, are patches in ``eco/`` that ``make eco1-source``
+applies to a copy under ``build/eco1/src``.
+
+The saturation flags meet the match vector in S7. The S6 register already
+holds each lane's match vector beside that shower's z0 and t0 flags, so S7
+forces index 0, count 0 and the no-vertex flag when either flag is set. The
+comparators, the lists and the flow control are untouched, and the flags move
+with the rest of the shower's S6 and S7 state on the one advance enable, so a
+hold of advance, a list swap or a reset treats a saturated shower as any other.
+The S8 untagged accumulation and the UNTAGGED counter read the no-vertex flag
+from the S7 register and need no change. An absent shower's record is zeroed
+in S7 after the forcing, so it stays all zero.
+
+Only the 36 S7 tag registers of the three lanes (index, count and no-vertex
+flag, 12 bits a lane) get a new next-state function. The ECO stage
+(``flow/eco.mk``) works on the final database of 1.0:
+
+#. Synthesize the patched RTL with the flow's synthesis settings.
+#. Find the registers whose next state differs between the two synthesized
+   netlists. Register names match across synthesis runs, gate and net names
+   don't.
+#. Copy each changed register's fan-in cone from the new netlist into the
+   database, down to the nets that already exist in the released layout with
+   the same function. Such nets are found by simulating both netlists with
+   the same random values on ports and register outputs, and the equivalence
+   check of sign-off confirms the result.
+#. Remove the gates that no longer drive anything.
+#. Place the new cells where their pins are, and legalize them with every
+   start cell locked.
+#. Route the touched nets, fill, extract as sign-off does, repair timing in
+   the ECO's rounds by sizing and pin swaps only, and stream the GDS.
+
+A lane needs the OR of its two flags and one gate for each of its 12 bits, so
+the patch needs about 40 cells, plus any buffers of the flag net (12 loads).
+The ECO sign-off configurations bound the cells added, the cells removed and
+the nets rerouted by these counts (runs record, Release 1.1 ECO).
+
 Hand-off views
 --------------
 

@@ -1,0 +1,99 @@
+# Functional ECO of release 1.1
+
+ECO         := eco1
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_SOURCE  := $(CURDIR)/build/$(ECO)/src
+
+# Patched copy of the sources, rewritten file by file only where the content
+# changes, so that the ECO's synthesis reruns on a change of content alone
+.PHONY: $(ECO)-source
+$(ECO)-source:
+	@echo "== $(ECO): patched copy of the sources"
+	@rm -rf $(ECO_SOURCE).new
+	@mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
+	@cp -r rtl tb model tests $(ECO_SOURCE).new/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "   applying $$patch"; \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch || exit 1; \
+	done
+	@find $(ECO_SOURCE).new -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	@rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
+	@rm -rf $(ECO_SOURCE).new
+
+# Patch gates of each kit, and the settings of the patch's route. ASAP7
+# routes to iteration 20 as the released flow does.
+ECO_PATCH_ARGS_asap7 := VTX_ECO_AND2=AND2x2_ASAP7_75t_R VTX_ECO_OR2=OR2x2_ASAP7_75t_R VTX_ECO_INV=INVx1_ASAP7_75t_R \
+  DETAILED_ROUTE_END_ITERATION=20
+ECO_PATCH_ARGS_ihp   := VTX_ECO_AND2=sg13g2_and2_1 VTX_ECO_OR2=sg13g2_or2_1 VTX_ECO_INV=sg13g2_inv_1
+ECO_ROUTE_SCRIPTS_asap7 :=
+ECO_ROUTE_SCRIPTS_ihp   :=
+
+# Timing repair after the patch, as in the released flow but with no area
+# recovery and, on IHP, no setup margin, so that it touches only what the
+# patch puts at risk
+ECO_REPAIR_ARGS_asap7 := $(ECO_ROUTE_ARGS_asap7)
+ECO_REPAIR_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp) VTX_ECO_SETUP_MARGIN=0
+
+eco_results = $(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/$(ECO)
+eco_json    = designs/vtx_tagger_$1_$(ECO).json
+eco_rtl     = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(call eco_json,$1))
+
+define eco_rules
+
+# Content of the patched synthesis inputs
+$(call stamps,$1)/$(ECO)_yosys.sum: $(ECO)-source FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(call eco_json,$1) $(call eco_rtl,$1) > $$@.new
+	@$$(call digest,flow/$1/config.mk) >> $$@.new
+	@echo "$(DONT_USE_$1)" >> $$@.new
+	$$(update_if_changed)
+
+# Synthesis of the patched RTL with the flow's settings
+$(call eco_results,$1)/1_2_yosys.v: $(call stamps,$1)/$(ECO)_yosys.sum $(call work,$1)/constraints_func.sdc
+	@echo "== $1: synthesis of the $(ECO) RTL"
+	$(call orfs,$1) FLOW_VARIANT=$(ECO) DESIGN_JSON=$(CURDIR)/$(call eco_json,$1) do-yosys-canonicalize do-yosys
+
+# The released final database and its constraints, where the ECO starts
+$(call eco_results,$1)/5_0_released.odb: $(call results,$1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $(call results,$1)/6_final.sdc $(call eco_results,$1)/5_0_released.sdc
+	cp $(call results,$1)/6_final.odb $$@
+
+$(call stamps,$1)/$(ECO)_patch.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(call digest,flow/$1/config.mk flow/scripts/eco_patch.tcl flow/scripts/eco_cones.py $(ECO_ROUTE_SCRIPTS_$1)) > $$@.new
+	@echo "$(ECO_PATCH_ARGS_$1)" >> $$@.new
+	$$(update_if_changed)
+
+$(call stamps,$1)/$(ECO)_repair.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(call digest,flow/$1/config.mk flow/scripts/eco_repair.tcl flow/scripts/extract_corners.tcl flow/scripts/final_report.tcl) > $$@.new
+	@echo "$(ECO_REPAIR_ARGS_$1)" >> $$@.new
+	$$(update_if_changed)
+
+# Copy the changed cones into the released layout, place and route them
+$(call eco_results,$1)/5_route.odb: $(call eco_results,$1)/5_0_released.odb $(call eco_results,$1)/1_2_yosys.v \
+  $(call results,$1)/1_2_yosys.v $(call stamps,$1)/$(ECO)_patch.sum
+	@echo "== $1: $(ECO) patch of the released layout"
+	$(call orfs,$1) FLOW_VARIANT=$(ECO) $(ECO_PATCH_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl \
+	  RUN_LOG_NAME_STEM=5_0_eco_patch VTX_ECO_CONES=$(CURDIR)/flow/scripts/eco_cones.py VTX_ECO_PREFIX=$(ECO)_ \
+	  VTX_ECO_OLD_NETLIST=$(call results,$1)/1_2_yosys.v VTX_ECO_NEW_NETLIST=$(call eco_results,$1)/1_2_yosys.v
+
+# Timing repair on the patched layout in the rounds of the released flow
+$(call eco_results,$1)/6_1_fill.odb: $(call eco_results,$1)/5_route.odb $(call stamps,$1)/$(ECO)_repair.sum
+	@echo "== $1: $(ECO) timing repair"
+	$(call orfs,$1) FLOW_VARIANT=$(ECO) $(ECO_REPAIR_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+# Final report and database, then the GDS
+$(call eco_results,$1)/6_final.gds: $(call eco_results,$1)/6_1_fill.odb
+	@echo "== $1: $(ECO) final database and GDS"
+	$(call orfs,$1) FLOW_VARIANT=$(ECO) do-6_final.sdc do-6_report
+	$(call orfs,$1) FLOW_VARIANT=$(ECO) do-gds
+
+.PHONY: $(ECO)-synth-$1 $(ECO)-patch-$1 $(ECO)-$1
+$(ECO)-synth-$1: $(call eco_results,$1)/1_2_yosys.v
+$(ECO)-patch-$1: $(call eco_results,$1)/5_route.odb
+$(ECO)-$1: $(call eco_results,$1)/6_final.gds
+endef
+
+$(foreach kit,$(KITS),$(eval $(call eco_rules,$(kit))))

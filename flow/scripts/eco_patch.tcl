@@ -1,0 +1,240 @@
+# Functional ECO on the released layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_released.odb 5_0_released.sdc
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# Netlist of the released layout, and the patch from the two synthesized
+# netlists
+set layout_netlist $::env(RESULTS_DIR)/5_0_released.v
+set patch_file $::env(RESULTS_DIR)/5_0_patch.tcl
+write_verilog $layout_netlist
+set command [list python3 $::env(VTX_ECO_CONES) --liberty {*}$::env(LIB_FILES) \
+  --old $::env(VTX_ECO_OLD_NETLIST) --new $::env(VTX_ECO_NEW_NETLIST) --layout $layout_netlist \
+  --hold scan_en=0 --prefix $::env(VTX_ECO_PREFIX) \
+  --and2 $::env(VTX_ECO_AND2) --or2 $::env(VTX_ECO_OR2) --inv $::env(VTX_ECO_INV) --tcl $patch_file]
+puts "eco: [join $command]"
+if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+  utl::error FLW 960 "The cone copy failed: $message"
+}
+source $patch_file
+
+# Remove the fillers, so that the new cells find room
+remove_fillers
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getPlacementStatus]
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 961 "Net $name of the patch is not in the layout."
+  }
+  return $net
+}
+
+# Add the new nets and cells, and wire them
+set touched {}
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+  dict set touched $name 1
+}
+foreach cell $eco_cells {
+  lassign $cell name master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 962 "Cell $master_name of the patch is not in the libraries."
+  }
+  odb::dbInst_create $block $master $name
+}
+foreach pin $eco_pins {
+  lassign $pin inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  $iterm connect [find_net $net_name]
+  dict set touched $net_name 1
+}
+
+# Move each changed register's data pin to its new cone
+set old_nets {}
+foreach register $eco_registers {
+  lassign $register inst_name pin_name net_name old_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 963 "Register $inst_name of the patch is not in the layout."
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {[[$iterm getNet] getName] ne $old_name} {
+    utl::error FLW 964 "$inst_name/$pin_name is on [[$iterm getNet] getName], not on $old_name."
+  }
+  $iterm disconnect
+  $iterm connect [find_net $net_name]
+  lappend old_nets [find_net $old_name]
+  dict set touched $old_name 1
+}
+utl::info FLW 965 "ECO: [llength $eco_cells] cells and [llength $eco_nets] nets added, [llength $eco_registers] register inputs moved."
+
+# Remove the gates that drive nothing any more, back from the old data nets
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+set removed {}
+set queue $old_nets
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[net_loads $net] > 0} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set inputs {}
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_loads [$iterm getNet]] > 0} {
+        set busy 1
+      }
+    }
+    if {$busy} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input_net [$iterm getNet]
+      if {$input_net ne "NULL" && [$iterm isInputSignal] && ![$input_net isSpecial]} {
+        lappend inputs $input_net
+        dict set touched [$input_net getName] 1
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    lappend queue {*}$inputs
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 966 "ECO: [llength $removed] cells that drove nothing removed."
+foreach name $removed {
+  puts "eco: removed $name"
+}
+
+# Place each new cell at the centre of the cells that it connects to, twice,
+# so that cells between new cells follow their neighbours
+set new_insts {}
+foreach cell $eco_cells {
+  lappend new_insts [$block findInst [lindex $cell 0]]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && ($pass > 0 || [dict exists $start_cells [$neighbour getName]])} {
+          set box [$neighbour getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {[llength $xs] > 0} {
+      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Legalize the new cells with every start cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Route the touched nets again, with the flow's detailed-route settings
+global_route -start_incremental
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+  puts "eco: route $name"
+}
+global_route -end_incremental
+utl::info FLW 967 "ECO: $rerouted nets to route."
+if {[env_var_exists_and_non_empty VTX_ECO_ROUTE_TCL]} {
+  source $::env(VTX_ECO_ROUTE_TCL)
+}
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 {*}$additional_args
+if {[check_antennas] > 0} {
+  repair_antennas
+  detailed_route -output_drc $drc_report -verbose 1 {*}$additional_args
+  check_antennas
+}
+if {[env_var_exists_and_non_empty VTX_ECO_ROUTE_DONE_TCL]} {
+  source $::env(VTX_ECO_ROUTE_DONE_TCL)
+}
+set stream [open $drc_report]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+if {![design_is_routed]} {
+  utl::error FLW 968 "The ECO route left unrouted nets."
+}
+if {$markers > 0} {
+  utl::warn FLW 969 "The ECO route left $markers markers, see $drc_report."
+}
+
+# Fill and write the routed database for the timing repair
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+utl::info FLW 959 "ECO: patch placed and routed with $markers markers."
