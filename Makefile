@@ -278,6 +278,7 @@ check-placed: check-asap7 check-ihp
 # Whole sign-off of both levels and the project's own checks of the final layouts
 .PHONY: signoff
 signoff: final-all
+	$(MAKE) eco1-all || echo "signoff: the ECO build failed, its levels will fail"
 	scripts/signoff.sh
 
 # Project test: model, bench and mutants, placement, early sign-off and checks

@@ -306,8 +306,13 @@ z = 2000 and a shower at z = 2050 with r = 0, 1.0 gave vertex 0 with count 1,
 and 1.1 gives no vertex. Such a shower lies at most hz (255 mm) or ht
 (2.55 ns) beyond the range.
 
-An absent record is all zero whatever its data would give. A list swap, a hold
-of advance or a reset acts on a saturated shower as on any other.
+A shower whose rounded z0 or t0 is exactly 2047 or -2048 did not saturate, and
+still matches a slot whose bound saturated at that end. An absent record is all
+zero whatever its data would give. A list swap, a hold of advance or a reset
+acts on a saturated shower as on any other.
+
+No register tells the two releases apart. Within a record, the saturation
+flags tell a saturated shower from one that found no compatible slot.
 
 Tag output and flow control
 ---------------------------

@@ -97,3 +97,7 @@ $(ECO)-$1: $(call eco_results,$1)/6_final.gds
 endef
 
 $(foreach kit,$(KITS),$(eval $(call eco_rules,$(kit))))
+
+.PHONY: $(ECO)-all
+$(ECO)-all:
+	$(MAKE) -j2 $(ECO)-asap7 $(ECO)-ihp

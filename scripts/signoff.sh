@@ -3,21 +3,34 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/signoff.sh [--own] [asap7] [ihp]"
+usage="usage: scripts/signoff.sh [--own] [asap7] [ihp] [asap7_eco1] [ihp_eco1]"
 whole=1
 kits=()
+ecos=()
 for arg in "$@"; do
   case $arg in
     --own) whole=0 ;;
     asap7|ihp) kits+=("$arg") ;;
+    asap7_eco1|ihp_eco1) ecos+=("${arg%_eco1}") ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
-[ ${#kits[@]} -gt 0 ] || kits=(asap7 ihp)
+[ ${#kits[@]} -gt 0 ] || [ ${#ecos[@]} -gt 0 ] || { kits=(asap7 ihp); ecos=(asap7 ihp); }
 out=build/signoff_runs
 mkdir -p $out
 passed=0
 failed=0
+
+# Results folder of a kit's final layout, and the view settings of its ECO
+platform_of() {
+  [ $1 = asap7 ] && echo asap7 || echo ihp-sg13g2
+}
+eco_results() {
+  echo build/vtx_tagger_$1/results/$(platform_of $1)/vtx_tagger/eco1
+}
+eco_views() {
+  echo VIEWS_SOURCE_$1=$PWD/$(eco_results $1) VIEWS_HOME=$PWD/build/eco1
+}
 
 # Count a step's verdict lines; a step without its closing line fails
 tally() {
@@ -51,27 +64,37 @@ if [ $whole = 1 ]; then
     make -s views-$kit > $out/views_$kit.log 2>&1 &
     views_job[$kit]=$!
   done
-  for kit in "${kits[@]}"; do
-    if ! wait ${views_job[$kit]}; then
-      echo "    FAIL: views of $kit not built, see $out/views_$kit.log"
+  for kit in "${ecos[@]}"; do
+    echo "signoff: hand-off views of ${kit}_eco1"
+    make -s views-$kit $(eco_views $kit) > $out/views_${kit}_eco1.log 2>&1 &
+    views_job[${kit}_eco1]=$!
+  done
+  for level in "${!views_job[@]}"; do
+    if ! wait ${views_job[$level]}; then
+      echo "    FAIL: views of $level not built, see $out/views_$level.log"
       failed=$((failed + 1))
     fi
   done
 
-  for kit in "${kits[@]}"; do
-    echo "signoff: whole run of vtx_tagger_$kit"
-    signoff run signoff/vtx_tagger_$kit.toml -j 4 --out $out/vtx_tagger_$kit > $out/vtx_tagger_$kit.log 2>&1 &
+  # Two levels at a time, each with four threads
+  levels=()
+  for kit in "${kits[@]}"; do levels+=(vtx_tagger_$kit); done
+  for kit in "${ecos[@]}"; do levels+=(vtx_tagger_${kit}_eco1); done
+  for index in "${!levels[@]}"; do
+    level=${levels[$index]}
+    echo "signoff: whole run of $level"
+    signoff run signoff/$level.toml -j 4 --out $out/$level > $out/$level.log 2>&1 &
+    [ $((index % 2)) -eq 1 ] && wait
   done
   wait
-  for kit in "${kits[@]}"; do
-    tail -n 1 $out/vtx_tagger_$kit.log
-    tail -n 1 $out/vtx_tagger_$kit.log | grep -q "SIGNOFF PASS" && passed=$((passed + 1)) || failed=$((failed + 1))
+  for level in "${levels[@]}"; do
+    tail -n 1 $out/$level.log
+    tail -n 1 $out/$level.log | grep -q "SIGNOFF PASS" && passed=$((passed + 1)) || failed=$((failed + 1))
   done
 fi
 
 for kit in "${kits[@]}"; do
-  platform=$([ $kit = asap7 ] && echo asap7 || echo ihp-sg13g2)
-  results=build/vtx_tagger_$kit/results/$platform/vtx_tagger/base
+  results=build/vtx_tagger_$kit/results/$(platform_of $kit)/vtx_tagger/base
   logs=$out/own_$kit
   mkdir -p $logs
 
@@ -129,6 +152,48 @@ for kit in "${kits[@]}"; do
   # Four states through reset on the final netlist
   echo "signoff: $kit four-state reset simulation on the final netlist"
   if tests/reset_x/run.sh --netlist $kit=$results/6_final.v $kit > $logs/reset_x.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  tail -n 1 $logs/reset_x.log | sed 's/^/    /'
+done
+
+# The same own checks on each ECO layout, without the runs on bad inputs,
+# which the released layouts already show failing
+for kit in "${ecos[@]}"; do
+  results=$(eco_results $kit)
+  logs=$out/own_${kit}_eco1
+  mkdir -p $logs
+  echo "signoff: ${kit}_eco1 final area"
+  make -s final-area-$kit CHECK_DATABASE=$PWD/$results/6_final.odb > $logs/area.log 2>&1
+  tally $logs/area.log final_area pass
+  for corner in slow fast; do
+    echo "signoff: ${kit}_eco1 clock tree at the $corner corner"
+    make -s clock-check-$kit CHECK_CORNER=$corner CHECK_DATABASE=$PWD/$results/6_final.odb \
+      SPEF_FILE=$PWD/$results/6_final.$corner.spef > $logs/clock_$corner.log 2>&1
+    tally $logs/clock_$corner.log clock_tree pass
+  done
+  echo "signoff: ${kit}_eco1 view check"
+  make -s view-check-$kit $(eco_views $kit) > $logs/view_check.log 2>&1
+  tally $logs/view_check.log "view_check $kit" pass
+  echo "signoff: ${kit}_eco1 backpressure run on the final netlist"
+  if tests/backpressure/run.sh --out build/verif/backpressure/${kit}_eco1 --design designs/vtx_tagger_${kit}_eco1.json \
+      $kit $results/6_final.v > $logs/backpressure.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  tail -n 1 $logs/backpressure.log | sed 's/^/    /'
+  echo "signoff: ${kit}_eco1 scan shift on the final database"
+  if tests/scan_shift/run.sh $kit $results/6_final.odb > $logs/scan_shift.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  tail -n 1 $logs/scan_shift.log | sed 's/^/    /'
+  echo "signoff: ${kit}_eco1 four-state reset simulation on the final netlist"
+  if tests/reset_x/run.sh --rtl build/eco1/src/rtl --netlist $kit=$results/6_final.v $kit > $logs/reset_x.log 2>&1; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

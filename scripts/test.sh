@@ -28,6 +28,18 @@ for level in $levels; do
   signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/$level.function \
     > $out/$level.function.log 2>&1 &
 done
+
+# Judge lock, design and bench of the ECO levels on the patched copy
+echo "test: patched sources and signoff lock,design,bench on the ECO levels"
+if make -s eco1-source > $out/eco1_source.log 2>&1; then
+  for level in vtx_tagger_asap7_eco1 vtx_tagger_ihp_eco1; do
+    signoff run signoff/$level.toml --only lock,design,bench -j 2 --out $out/$level.function \
+      > $out/$level.function.log 2>&1 &
+  done
+else
+  echo "test: the ECO patches do not apply, see $out/eco1_source.log"
+  status=1
+fi
 function_jobs=$(jobs -p)
 
 # Place both kits side by side
@@ -41,8 +53,8 @@ fi
 for job in $function_jobs; do
   wait "$job" || status=1
 done
-for level in $levels; do
-  tail -12 $out/$level.function.log
+for level in $levels vtx_tagger_asap7_eco1 vtx_tagger_ihp_eco1; do
+  [ -f $out/$level.function.log ] && tail -12 $out/$level.function.log
 done
 
 # Hold the placed databases to the constraints and the floorplan targets

@@ -468,7 +468,7 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist of the released layout")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in the layout")
     parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--width", type=int, default=4096)
+    parser.add_argument("--width", type=int, default=8192)
     parser.add_argument("--min-ones", type=int, default=16)
     parser.add_argument("--and2", required=True, help="AND2 cell of the patch gates")
     parser.add_argument("--or2", required=True, help="OR2 cell of the patch gates")

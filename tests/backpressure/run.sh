@@ -4,13 +4,15 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-usage="usage: tests/backpressure/run.sh [--out DIR] [--seeds 'N ...'] asap7|ihp NETLIST"
+usage="usage: tests/backpressure/run.sh [--out DIR] [--seeds 'N ...'] [--design FILE] asap7|ihp NETLIST"
 out=
+design=
 seeds="1 2 3 4 5 6 7 8 9 10"
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=${2%/}; shift ;;
     --seeds) seeds=$2; shift ;;
+    --design) design=$2; shift ;;
     -*) echo "$usage"; exit 2 ;;
     *) break ;;
   esac
@@ -19,6 +21,7 @@ done
 [ $# -eq 2 ] || { echo "$usage"; exit 2; }
 kit=$1
 netlist=$2
+design=${design:-designs/vtx_tagger_$kit.json}
 [[ $netlist == /* ]] || netlist=$OLDPWD/$netlist
 [[ -z $out || $out == /* ]] || out=$OLDPWD/$out
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
@@ -59,7 +62,7 @@ if [ ! -f "$netlist" ]; then
   finish
 fi
 [ -n "$liberty" ] || { echo "    FAIL no Liberty of $kit under $flow_home"; failed=$((failed + 1)); finish; }
-for file in $liberty tests/scan_shift/clock_gates.v; do
+for file in $liberty tests/scan_shift/clock_gates.v $design; do
   [ -f "$file" ] || { echo "    FAIL no file $file"; failed=$((failed + 1)); finish; }
 done
 rm -rf $out
@@ -71,9 +74,9 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 print(design["clocks"][0]["period_ns"], " ".join("%s=%s" % item for item in design["defines"].items()),
-      bench["top"], bench["timescale"], " ".join(bench["files"]))' designs/vtx_tagger_$kit.json)
+      bench["top"], bench["timescale"], " ".join(bench["files"]))' $design)
 checksum=$(sha256sum "$netlist" | cut -d' ' -f1)
-echo "== $kit: $netlist"
+echo "== $kit: $netlist, bench of $design"
 echo "    sha256 $checksum"
 echo "    checkout $(git rev-parse --short HEAD 2>/dev/null)$(git diff --quiet HEAD -- tb tests/backpressure 2>/dev/null || echo ', testbench edited')"
 
