@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that such a case showed, with the change made and the test or run that covers
 it. A later review of the plan added the rows R2-1 to R2-3, and a review of
-the records of run F3 the rows R3-1 to R3-5. The last column
+the records of run F3 the rows R3-1 to R3-5. The records of release 1.0 gave
+R4-1 and R4-2, and a review of the release 1.1 change (the requirements, the
+specification change and the ECO plan only) gave R5-1 to R5-7. The last column
 names testbench runs by their plusargs and flow runs by their name in the runs
 table. Every testbench run named here passes on the RTL of both levels (CI).
 
@@ -163,3 +165,78 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
        presents the ASAP7 tail flop's true output.
      - Four-state reset simulation of the final netlists of G2, H1 and J1
        (16 of 16), scan shift test on G2, H1 and J1 (33 of 33)
+   * - R4-1
+     - A detailed route of the routed ASAP7 database in a new session adds
+       markers with nothing changed and loses a scan-enable pin's access
+       point (DRT-1231, trial H1-N), so no ASAP7 ECO that routes can close.
+     - serious
+     - See the runs record (Release 1.1 ECO) for the cause and the fix in the
+       ECO's route.
+     - Route of the unchanged 1.0 database in a new session with the fix
+       (runs record, Release 1.1 ECO), and the ASAP7 ECO's own route
+   * - R4-2
+     - The detailed-route digest of IHP holds the ASAP7-only V1 keep-out
+       scripts, so an edit of them reruns IHP's routing.
+     - minor
+     - Each kit's detailed-route digest holds only the scripts that its route
+       reads (``DETAIL_ROUTE_SCRIPTS_asap7``, ``DETAIL_ROUTE_SCRIPTS_ihp``).
+     - A changed line in ``flow/scripts/v1_keepout.tcl`` changes
+       ``stamps/detail.sum`` of ASAP7 and leaves IHP's as it was (runs
+       record, Release 1.1 ECO)
+   * - R5-1
+     - A shower with rounded z0 of 2050 (r = 0) against a vertex at 2000
+       with hz = 100 was tagged by 1.0 (count 1) and is untagged by 1.1,
+       although it lies inside the window before saturation.
+     - moderate
+     - Intended by the change. The specification states the dropped band
+       (at most hz or ht beyond the range) with this example.
+     - ``test=saturated`` (slots whose bound saturated at 2047 or -2048)
+   * - R5-2
+     - The saturation flag could be read on the exact or the rounded value,
+       which differ at 2047.5, 2047.4995 and -2048.5, and from 1.1 the flag
+       decides the tag.
+     - moderate
+     - The specification defines the flag on the rounded value before
+       saturation, in integers.
+     - ``test=saturated`` (2047.5 saturates, 2047.4995 and -2048.5 do not,
+       for z0 and t0), model unit tests
+   * - R5-3
+     - An EVENTS read in flight when ``presetn`` falls may or may not take the
+       snapshot, which 1.0 already did, and the specification covered only
+       writes.
+     - minor
+     - The specification states it and tells software to read EVENTS again
+       after an APB reset. No RTL change.
+     - ``test=apb_reset`` (1.0 bench, unchanged)
+   * - R5-4
+     - The final database holds filler cells in every free site, so locking
+       every start cell leaves no room for the patch.
+     - moderate
+     - The patch stage removes the fillers first and fills again after the
+       route.
+     - ECO runs of both kits (runs record, Release 1.1 ECO)
+   * - R5-5
+     - Random simulation reads a wide NOR of the match vector (the no-vertex
+       term) as constant 0, so a cut at an unrelated net can pass.
+     - moderate
+     - The cone copy uses biased as well as even random values, skips
+       nearly constant nets as cuts, checks the patched layout on a second
+       set of values and chooses again on a miss. Sign-off's equivalence
+       compares the final netlist with the synthesized patched RTL.
+     - ``equiv`` of both ECO levels; the cone copy's check lines in the ECO
+       logs (runs record, Release 1.1 ECO)
+   * - R5-6
+     - The plan gives no count of cells removed or nets rerouted, and names
+       buffers that the sizing-only repair cannot add.
+     - minor
+     - The ECO configurations bound cells added, cells removed and nets
+       rerouted, derived in the runs record from the cones copied.
+     - ``goals`` of both ECO levels
+   * - R5-7
+     - The no-vertex flag is defined on the count alone, which an absent
+       record with saturating data would also meet, and the unchanged fields
+       of a saturated record are listed only in part.
+     - minor
+     - The flag is defined for present records, and every unchanged field is
+       named.
+     - ``test=saturated`` (absent positions carry saturated data)

@@ -539,22 +539,34 @@ flag, 12 bits a lane) get a new next-state function. The ECO stage
 #. Synthesize the patched RTL with the flow's synthesis settings.
 #. Find the registers whose next state differs between the two synthesized
    netlists. Register names match across synthesis runs, gate and net names
-   don't.
-#. Copy each changed register's fan-in cone from the new netlist into the
-   database, down to the nets that already exist in the released layout with
-   the same function. Such nets are found by simulating both netlists with
-   the same random values on ports and register outputs, and the equivalence
-   check of sign-off confirms the result.
-#. Remove the gates that no longer drive anything.
-#. Place the new cells where their pins are, and legalize them with every
-   start cell locked.
-#. Route the touched nets, fill, extract as sign-off does, repair timing in
-   the ECO's rounds by sizing and pin swaps only, and stream the GDS.
+   don't. Both netlists and the layout are simulated with the same random
+   values on ports and register outputs, a quarter of them biased towards 0
+   or 1 so that wide ANDs and ORs take both values.
+#. Give each changed register one gate on its old data net where its new
+   function allows (new = old AND x, or old OR x), with x built from nets of
+   the new netlist. Otherwise copy its fan-in cone from the new netlist down
+   to the nets that the layout already has with the same function. Nearly
+   constant nets are never taken as such cuts.
+#. Check the patched layout against the new netlist on a second set of
+   values. On a miss, the second set joins the first and the choice is made
+   again. Sign-off's equivalence check then compares the final netlist with
+   the synthesized patched RTL.
+#. Remove the fillers, add the cells and wire them, move each register's data
+   pin to its new net, and remove the gates that no longer drive anything.
+#. Place each new cell at the centre of the cells it connects to, and
+   legalize with every start cell locked.
+#. Route the touched nets again, repair antennas, fill, and write the routed
+   database.
+#. Repair timing in the ECO's rounds (sizing and pin swaps, as in the
+   released flow, without IHP's area recovery or setup margin), extract as
+   sign-off does, and stream the GDS.
 
-A lane needs the OR of its two flags and one gate for each of its 12 bits, so
-the patch needs about 40 cells, plus any buffers of the flag net (12 loads).
-The ECO sign-off configurations bound the cells added, the cells removed and
-the nets rerouted by these counts (runs record, Release 1.1 ECO).
+A lane needs the OR of its two flags, an AND of its inverse with each of the
+11 index and count bits, and an OR of the old no-vertex term with the AND of
+the present flag and the flags' OR, so at least 15 cells a lane and 45 in all. The cone copy adds a
+few more where the cheapest x it finds is not the minimal one. The ECO
+sign-off configurations bound the cells added, the cells removed and the nets
+rerouted (runs record, Release 1.1 ECO).
 
 Hand-off views
 --------------

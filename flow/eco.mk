@@ -23,9 +23,10 @@ $(ECO)-source:
 # Patch gates of each kit, and the settings of the patch's route. ASAP7
 # routes to iteration 20 as the released flow does.
 ECO_PATCH_ARGS_asap7 := VTX_ECO_AND2=AND2x2_ASAP7_75t_R VTX_ECO_OR2=OR2x2_ASAP7_75t_R VTX_ECO_INV=INVx1_ASAP7_75t_R \
-  DETAILED_ROUTE_END_ITERATION=20
+  DETAILED_ROUTE_END_ITERATION=20 VTX_V1_KEEPOUT_CELLS='ICG*' \
+  VTX_ECO_ROUTE_TCL=$(CURDIR)/flow/scripts/v1_keepout.tcl VTX_ECO_ROUTE_DONE_TCL=$(CURDIR)/flow/scripts/v1_release.tcl
 ECO_PATCH_ARGS_ihp   := VTX_ECO_AND2=sg13g2_and2_1 VTX_ECO_OR2=sg13g2_or2_1 VTX_ECO_INV=sg13g2_inv_1
-ECO_ROUTE_SCRIPTS_asap7 :=
+ECO_ROUTE_SCRIPTS_asap7 := $(DETAIL_ROUTE_SCRIPTS_asap7)
 ECO_ROUTE_SCRIPTS_ihp   :=
 
 # Timing repair after the patch, as in the released flow but with no area
@@ -90,7 +91,22 @@ $(call eco_results,$1)/6_final.gds: $(call eco_results,$1)/6_1_fill.odb
 	$(call orfs,$1) FLOW_VARIANT=$(ECO) do-6_final.sdc do-6_report
 	$(call orfs,$1) FLOW_VARIANT=$(ECO) do-gds
 
-.PHONY: $(ECO)-synth-$1 $(ECO)-patch-$1 $(ECO)-$1
+# New-session route of the released routed database: the nets of one scan
+# flop and every 2000th signal net are stripped and routed as the ECO routes
+$(call stamps,$1)/route_check.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(call digest,flow/$1/config.mk flow/scripts/eco_route_check.tcl flow/scripts/eco_route.tcl $(ECO_ROUTE_SCRIPTS_$1)) > $$@.new
+	@echo "$(ECO_PATCH_ARGS_$1)" >> $$@.new
+	$$(update_if_changed)
+
+$(call work,$1)/route_check.log: $(call results,$1)/5_route.odb $(call stamps,$1)/route_check.sum
+	@echo "== $1: new-session route of the released routed database"
+	$(call orfs,$1) FLOW_VARIANT=route_check $(ECO_PATCH_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_check.tcl \
+	  RUN_LOG_NAME_STEM=9_route_check RESULTS_DIR=$(call results,$1) VTX_ROUTE_CHECK_INST='u_config.g_path[28].entry[6]' > $$@.new
+	mv $$@.new $$@
+
+.PHONY: $(ECO)-synth-$1 $(ECO)-patch-$1 $(ECO)-$1 route-check-$1
+route-check-$1: $(call work,$1)/route_check.log
 $(ECO)-synth-$1: $(call eco_results,$1)/1_2_yosys.v
 $(ECO)-patch-$1: $(call eco_results,$1)/5_route.odb
 $(ECO)-$1: $(call eco_results,$1)/6_final.gds

@@ -16,7 +16,7 @@ set command [list python3 $::env(VTX_ECO_CONES) --liberty {*}$::env(LIB_FILES) \
   --and2 $::env(VTX_ECO_AND2) --or2 $::env(VTX_ECO_OR2) --inv $::env(VTX_ECO_INV) --tcl $patch_file]
 puts "eco: [join $command]"
 if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
-  utl::error FLW 960 "The cone copy failed: $message"
+  utl::error FLW 801 "The cone copy failed: $message"
 }
 source $patch_file
 
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 961 "Net $name of the patch is not in the layout."
+    utl::error FLW 802 "Net $name of the patch is not in the layout."
   }
   return $net
 }
@@ -45,7 +45,7 @@ foreach cell $eco_cells {
   lassign $cell name master_name
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    utl::error FLW 962 "Cell $master_name of the patch is not in the libraries."
+    utl::error FLW 803 "Cell $master_name of the patch is not in the libraries."
   }
   odb::dbInst_create $block $master $name
 }
@@ -62,18 +62,18 @@ foreach register $eco_registers {
   lassign $register inst_name pin_name net_name old_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    utl::error FLW 963 "Register $inst_name of the patch is not in the layout."
+    utl::error FLW 804 "Register $inst_name of the patch is not in the layout."
   }
   set iterm [$inst findITerm $pin_name]
   if {[[$iterm getNet] getName] ne $old_name} {
-    utl::error FLW 964 "$inst_name/$pin_name is on [[$iterm getNet] getName], not on $old_name."
+    utl::error FLW 805 "$inst_name/$pin_name is on [[$iterm getNet] getName], not on $old_name."
   }
   $iterm disconnect
   $iterm connect [find_net $net_name]
   lappend old_nets [find_net $old_name]
   dict set touched $old_name 1
 }
-utl::info FLW 965 "ECO: [llength $eco_cells] cells and [llength $eco_nets] nets added, [llength $eco_registers] register inputs moved."
+utl::info FLW 806 "ECO: [llength $eco_cells] cells and [llength $eco_nets] nets added, [llength $eco_registers] register inputs moved."
 
 # Remove the gates that drive nothing any more, back from the old data nets
 proc net_loads {net} {
@@ -133,7 +133,7 @@ while {[llength $queue] > 0} {
     odb::dbNet_destroy $net
   }
 }
-utl::info FLW 966 "ECO: [llength $removed] cells that drove nothing removed."
+utl::info FLW 807 "ECO: [llength $removed] cells that drove nothing removed."
 foreach name $removed {
   puts "eco: removed $name"
 }
@@ -169,7 +169,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
-# Legalize the new cells with every start cell locked
+# Legalize the new cells with every start cell locked, each with a site of
+# room on both sides. Abutting an existing cell, a new cell's pins left
+# shorts on Metal2 that 64 iterations did not clear (IHP, 30 of 32 markers).
+set new_names {}
+foreach inst $new_insts {
+  lappend new_names [$inst getName]
+}
+set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -181,55 +188,12 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -instances [get_cells $new_names] -left 0 -right 0
 check_placement -verbose
 global_connect
 
-# Route the touched nets again, with the flow's detailed-route settings
-global_route -start_incremental
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-  puts "eco: route $name"
-}
-global_route -end_incremental
-utl::info FLW 967 "ECO: $rerouted nets to route."
-if {[env_var_exists_and_non_empty VTX_ECO_ROUTE_TCL]} {
-  source $::env(VTX_ECO_ROUTE_TCL)
-}
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$additional_args
-if {[check_antennas] > 0} {
-  repair_antennas
-  detailed_route -output_drc $drc_report -verbose 1 {*}$additional_args
-  check_antennas
-}
-if {[env_var_exists_and_non_empty VTX_ECO_ROUTE_DONE_TCL]} {
-  source $::env(VTX_ECO_ROUTE_DONE_TCL)
-}
-set stream [open $drc_report]
-set markers [regexp -all {violation type:} [read $stream]]
-close $stream
-if {![design_is_routed]} {
-  utl::error FLW 968 "The ECO route left unrouted nets."
-}
-if {$markers > 0} {
-  utl::warn FLW 969 "The ECO route left $markers markers, see $drc_report."
-}
+# Route the touched nets again
+source $::env(FLOW_COMMON_DIR)/eco_route.tcl
 
 # Fill and write the routed database for the timing repair
 filler_placement $::env(FILL_CELLS)
@@ -237,4 +201,4 @@ check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-utl::info FLW 959 "ECO: patch placed and routed with $markers markers."
+utl::info FLW 808 "ECO: patch placed and routed with $markers markers."
