@@ -170,10 +170,14 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
        markers with nothing changed and loses a scan-enable pin's access
        point (DRT-1231, trial H1-N), so no ASAP7 ECO that routes can close.
      - serious
-     - See the runs record (Release 1.1 ECO) for the cause and the fix in the
-       ECO's route.
-     - Route of the unchanged 1.0 database in a new session with the fix
-       (runs record, Release 1.1 ECO), and the ASAP7 ECO's own route
+     - The routed database keeps every net's guides, so the router routed
+       the whole block again. The ECO route keeps the guides of the touched
+       nets alone, takes the tree's non-default rule off clock nets that keep
+       their wires, strips a net whose pin loses its access point, and hands
+       nets beside a marker on to another round.
+     - ``make route-check-asap7`` on K1's released database: 25 nets, among
+       them both nets of the flop that lost its access point, stripped and
+       routed in a new session, no marker (runs record, Release 1.1 ECO)
    * - R4-2
      - The detailed-route digest of IHP holds the ASAP7-only V1 keep-out
        scripts, so an edit of them reruns IHP's routing.

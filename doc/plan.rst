@@ -491,8 +491,11 @@ repairs, which the electrical checks need, had left IHP at 59.1% of the core
 in run H1.
 
 On ASAP7 the ECO finds nothing to repair once the route is clean and timing
-is met, and then routes nothing. Any ECO route there would add markers, as
-every one of run H1 did.
+is met, and then routes nothing. Its routes in run H1 added markers because
+the routed database keeps every net's guides, so that the router routed the
+whole block again (runs record, Release 1.1 ECO). The functional ECO of
+release 1.1 routes with the guides of its touched nets only
+(``flow/scripts/eco_route.tcl``). The timing ECO of 1.0 is kept as it was.
 
 The ASAP7 settings that differ from the flow's stand in the Makefile
 (``ECO_ROUTE_ARGS_asap7``), so that a change to them reruns the ECO alone.

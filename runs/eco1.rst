@@ -130,3 +130,87 @@ Two more causes showed once the other nets kept their wires:
 Markers beside nets that keep their wires are handed on: those nets are
 stripped, get their saved guides back and are routed in the next round, up to
 three rounds of 8 iterations and a last route of the flow's full count.
+
+``make route-check-asap7`` shows the fix on K1's released routed database. In
+a new session it strips the nets of ``u_config.g_path[28].entry[6]`` (the flop
+whose scan-enable pin lost its access point in H1-N and K1-A) and every 2000th
+signal net, 25 nets in all, and routes them as the ECO does. It ended with no
+marker after 8 iterations, in 24 minutes on three threads at 16.7 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0812] ECO route round 1: no marker after 8 iterations.
+   [INFO FLW-0818] Route check: no marker after the new-session route.
+
+It ran before the route learned to strip a net whose pin has no access point,
+and needed no such step, since the flop's own nets were among those stripped.
+
+Detailed-route digest (R4-2)
+----------------------------
+
+Each kit's ``stamps/detail.sum`` now holds only the scripts that its route
+reads. In a scratch clone, a changed line in ``flow/scripts/v1_keepout.tcl``
+changed ASAP7's digest (3b2d411f to 73a0e220) and left IHP's as it was
+(308c088d before and after).
+
+ECO route attempts
+------------------
+
+Each attempt ran the whole patch stage (``make eco1-KIT``) on K1's released
+database, six threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Route
+     - ASAP7
+     - IHP
+   * - K1-E1
+     - guides on the touched nets only
+     - DRT-1231 at 90% of iteration 0 on the scan-enable pin of
+       ``u_config.g_path[28].entry[6]``, whose net was not touched
+     - 108 markers after iteration 1 (56 Metal2 spacing, most beside
+       CTS_NDR clock nets, and 52 shorts); 50 after 64 iterations, stopped
+   * - K1-E2
+     - E1 with the non-default rule off the untouched clock nets, the net of
+       a pin without access point stripped, and neighbours of markers handed
+       on for up to three rounds of 8 iterations and a last of the full count
+     - 241 markers after round 1 (116 shorts, 93 end-of-line keep-outs),
+       117 neighbours handed on, 1,377 markers in round 2's iteration 0;
+       stopped
+     - 32 markers after each round, 32 after 64 iterations, unrouted nets
+   * - K1-E3
+     - E2 with a site of padding on each side of every new cell
+     - not run
+     - 36 markers after each round and after 64 iterations, unrouted nets
+
+A look at E3's database showed the cause: all 63 new nets had no guide and no
+wire, and all 36 markers lay within 1 um of a new cell, where the touched input
+nets reached the new cells' pins while the cells' own output nets stayed
+unrouted. The incremental global route routes only the nets that change while
+it is open, and the patch made its nets before opening it. The patch stage now
+opens it before the edit (K1-E4, below).
+
+Bounds of the ECO
+-----------------
+
+The sign-off configurations of the ECO levels bound the frozen check's
+figures. Cells added: the cone copy's cells (57 on ASAP7, 63 on IHP) with up
+to 12 hold buffers, one a tag bit of a lane, for the hold repair of the timing
+ECO, so 69 and 75. Cells removed: none, since every old data net still feeds
+its new gate. Nets rerouted: the touched nets (128 and 135) and at most as many
+neighbours again handed on by the route, so 256 and 270. None of these was
+measured yet, since no final ECO database exists.
+
+Not run or not checked
+----------------------
+
+- No ECO level has a final database yet, so sign-off has judged only lock,
+  design, bench, coverage and mutants of the ECO levels. A whole run of
+  ``vtx_tagger_asap7_eco1`` without the final database failed every other
+  check on the missing file, which ``signoff/pending`` lists.
+- Timing, power and markers after the ECO, the own checks on the ECO layouts,
+  the 1.1 views and the ``--record`` rows are open.
+- The choice of each patch gate rests on random simulation and its check on a
+  second set of values. Only sign-off's equivalence check, once there is a
+  final ECO netlist, proves the patch.

@@ -35,6 +35,11 @@ proc find_net {name} {
   return $net
 }
 
+# Open the incremental global route before the edit. It routes only the nets
+# that change while it is open: nets made before it got no guides and were
+# never routed (IHP, 63 new nets).
+global_route -start_incremental
+
 # Add the new nets and cells, and wire them
 set touched {}
 foreach name $eco_nets {

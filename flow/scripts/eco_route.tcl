@@ -1,10 +1,9 @@
 # Route of changed nets on a routed database
 
-# The caller strips or changes the nets and lists their names in the dict
-# touched. Leaves the database routed, with no guides, and the number of
-# markers in markers.
+# The caller starts the incremental global route, then strips or changes the
+# nets and lists their names in the dict touched. Leaves the database routed,
+# with no guides, and the number of markers in markers.
 set block [ord::get_db_block]
-global_route -start_incremental
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

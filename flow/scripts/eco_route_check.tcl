@@ -5,6 +5,7 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 remove_fillers
+global_route -start_incremental
 
 # Strip the nets of the scan flop whose scan-enable pin lost its access point
 # in the first such route (trial H1-N), and every 2000th signal net
