@@ -189,7 +189,34 @@ wire, and all 36 markers lay within 1 um of a new cell, where the touched input
 nets reached the new cells' pins while the cells' own output nets stayed
 unrouted. The incremental global route routes only the nets that change while
 it is open, and the patch made its nets before opening it. The patch stage now
-opens it before the edit (K1-E4, below).
+opens it before the edit.
+
+K1-E4, with that change, routed the new nets and still did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K1-E4
+     - ASAP7
+     - IHP
+   * - After iteration 0
+     - 931 markers (after the DRT-1231 restart on the same scan-enable pin)
+     - 582 markers
+   * - After round 1 (8 iterations)
+     - 408, unchanged from iteration 1 on (233 shorts, 111 end-of-line
+       keep-outs), 185 of them on new nets
+     - 215 (197 Metal2 shorts, 18 spacing), 134 of them on new nets; 45
+       neighbours handed on
+   * - After round 2
+     - stopped
+     - 215, unchanged in every iteration; stopped
+
+The markers stand still from one iteration to the next, and most name a new
+net, so the router finds no move for the new nets' own shapes near their pins.
+The next step is to read the shapes under these markers in the layout (pin
+access of the new cells, and the guides that the incremental global route
+gave the new nets) before another run. Three different attempts (E2 to E4)
+have not closed the ECO route, so both ECO levels stay unsigned.
 
 Bounds of the ECO
 -----------------
