@@ -343,6 +343,50 @@ standard-cell area after detailed placement.
      - 58.6%
      - 1,099,916 um2
      - 59,545 cells; SIGNOFF PASS with the release bars; own checks pass
+   * - K1
+     - f6c030d
+     - ASAP7
+     - 1.0 rebuilt from synthesis; ECO stage start, flow's extraction
+     - +14.92 ps
+     - 0
+     - +7.28 ps
+     - 
+     - 
+     - 
+     - 0 router markers; the ECO found nothing to repair
+   * - K1
+     - f6c030d
+     - IHP
+     - 1.0 rebuilt from synthesis; ECO round 2, flow's extraction
+     - +0.0088 ns
+     - 0
+     - +0.0501 ns
+     - 
+     - 
+     - 
+     - 0 router markers; area recovery 1,303 cells to 58.60%
+   * - K1-E4
+     - 9344403
+     - ASAP7
+     - release 1.1 ECO patch, route stopped after round 1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 57 cells added; 408 router markers; not signed off
+   * - K1-E4
+     - 9344403
+     - IHP
+     - release 1.1 ECO patch, route stopped after round 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63 cells added; 215 router markers; not signed off
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded
@@ -360,3 +404,4 @@ in First synthesis. Run records follow.
    backpressure
    closure
    release_1_0
+   eco1
