@@ -233,9 +233,18 @@ Not run or not checked
 ----------------------
 
 - No ECO level has a final database yet, so sign-off has judged only lock,
-  design, bench, coverage and mutants of the ECO levels. A whole run of
+  design, bench, coverage and mutants of the ECO levels, and the gate
+  simulation of the synthesized patched netlist. A whole run of
   ``vtx_tagger_asap7_eco1`` without the final database failed every other
-  check on the missing file, which ``signoff/pending`` lists.
+  check on the missing file, which ``signoff/pending`` lists. With that list,
+  a whole run of ``vtx_tagger_ihp_eco1`` at a913bfb gave::
+
+     SIGNOFF OPEN vtx_tagger_ihp_eco1 (not signed off): 6 passed; open: gatesim, equiv, rtl, ...
+
+  with bench (12 runs), coverage and mutants passing, and the gate simulation
+  passing on the synthesized patched netlist (12 of its 13 items, the
+  missing final netlist being the 13th). The two surviving mutants are in the
+  counters' upper segments, as in 1.0.
 - Timing, power and markers after the ECO, the own checks on the ECO layouts,
   the 1.1 views and the ``--record`` rows are open.
 - The choice of each patch gate rests on random simulation and its check on a
