@@ -20,12 +20,16 @@ $(ECO)-source:
 	@rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
 	@rm -rf $(ECO_SOURCE).new
 
-# Patch gates of each kit, and the settings of the patch's route. ASAP7
-# routes to iteration 20 as the released flow does.
-ECO_PATCH_ARGS_asap7 := VTX_ECO_AND2=AND2x2_ASAP7_75t_R VTX_ECO_OR2=OR2x2_ASAP7_75t_R VTX_ECO_INV=INVx1_ASAP7_75t_R \
-  DETAILED_ROUTE_END_ITERATION=20 VTX_V1_KEEPOUT_CELLS='ICG*' \
-  VTX_ECO_ROUTE_TCL=$(CURDIR)/flow/scripts/v1_keepout.tcl VTX_ECO_ROUTE_DONE_TCL=$(CURDIR)/flow/scripts/v1_release.tcl
+# Patch gates of each kit
+ECO_PATCH_ARGS_asap7 := VTX_ECO_AND2=AND2x2_ASAP7_75t_R VTX_ECO_OR2=OR2x2_ASAP7_75t_R VTX_ECO_INV=INVx1_ASAP7_75t_R
 ECO_PATCH_ARGS_ihp   := VTX_ECO_AND2=sg13g2_and2_1 VTX_ECO_OR2=sg13g2_or2_1 VTX_ECO_INV=sg13g2_inv_1
+# Settings of the patch's route. ASAP7 routes to iteration 20 as the released
+# flow does.
+ECO_ROUTE_GUIDES ?= all
+ECO_NET_ROUTE_ARGS_asap7 := DETAILED_ROUTE_END_ITERATION=20 VTX_V1_KEEPOUT_CELLS='ICG*' \
+  VTX_ECO_ROUTE_TCL=$(CURDIR)/flow/scripts/v1_keepout.tcl VTX_ECO_ROUTE_DONE_TCL=$(CURDIR)/flow/scripts/v1_release.tcl \
+  VTX_ECO_ROUTE_GUIDES=$(ECO_ROUTE_GUIDES)
+ECO_NET_ROUTE_ARGS_ihp   := VTX_ECO_ROUTE_GUIDES=$(ECO_ROUTE_GUIDES)
 ECO_ROUTE_SCRIPTS_asap7 := $(DETAIL_ROUTE_SCRIPTS_asap7)
 ECO_ROUTE_SCRIPTS_ihp   :=
 
@@ -62,8 +66,14 @@ $(call eco_results,$1)/5_0_released.odb: $(call results,$1)/6_final.gds
 
 $(call stamps,$1)/$(ECO)_patch.sum: FORCE
 	@mkdir -p $$(@D)
-	@$$(call digest,flow/$1/config.mk flow/scripts/eco_patch.tcl flow/scripts/eco_cones.py $(ECO_ROUTE_SCRIPTS_$1)) > $$@.new
+	@$$(call digest,flow/$1/config.mk flow/scripts/eco_patch.tcl flow/scripts/eco_cones.py) > $$@.new
 	@echo "$(ECO_PATCH_ARGS_$1)" >> $$@.new
+	$$(update_if_changed)
+
+$(call stamps,$1)/$(ECO)_route.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(call digest,flow/$1/config.mk flow/scripts/eco_route_stage.tcl flow/scripts/eco_route.tcl $(ECO_ROUTE_SCRIPTS_$1)) > $$@.new
+	@echo "$(ECO_NET_ROUTE_ARGS_$1)" >> $$@.new
 	$$(update_if_changed)
 
 $(call stamps,$1)/$(ECO)_repair.sum: FORCE
@@ -72,13 +82,26 @@ $(call stamps,$1)/$(ECO)_repair.sum: FORCE
 	@echo "$(ECO_REPAIR_ARGS_$1)" >> $$@.new
 	$$(update_if_changed)
 
-# Copy the changed cones into the released layout, place and route them
-$(call eco_results,$1)/5_route.odb: $(call eco_results,$1)/5_0_released.odb $(call eco_results,$1)/1_2_yosys.v \
+# Copy the changed cones into the released layout and place them
+$(call eco_results,$1)/5_1_eco_place.odb: $(call eco_results,$1)/5_0_released.odb $(call eco_results,$1)/1_2_yosys.v \
   $(call results,$1)/1_2_yosys.v $(call stamps,$1)/$(ECO)_patch.sum
 	@echo "== $1: $(ECO) patch of the released layout"
 	$(call orfs,$1) FLOW_VARIANT=$(ECO) $(ECO_PATCH_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=5_0_eco_patch VTX_ECO_CONES=$(CURDIR)/flow/scripts/eco_cones.py VTX_ECO_PREFIX=$(ECO)_ \
 	  VTX_ECO_OLD_NETLIST=$(call results,$1)/1_2_yosys.v VTX_ECO_NEW_NETLIST=$(call eco_results,$1)/1_2_yosys.v
+
+# Route the touched nets and fill
+$(call eco_results,$1)/5_route.odb: $(call eco_results,$1)/5_1_eco_place.odb $(call stamps,$1)/$(ECO)_route.sum
+	@echo "== $1: $(ECO) route of the touched nets"
+	@rm -f $(call eco_results,$1)/5_2_eco_strip.txt
+	@for attempt in 1 2 3; do \
+	  before=$$$$(cat $(call eco_results,$1)/5_2_eco_strip.txt 2>/dev/null | wc -l); \
+	  if ($(call orfs,$1) FLOW_VARIANT=$(ECO) $(ECO_NET_ROUTE_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_stage.tcl \
+	      RUN_LOG_NAME_STEM=5_2_eco_route_$$$$attempt VTX_ECO_STRIP_FILE=$(call eco_results,$1)/5_2_eco_strip.txt); then exit 0; fi; \
+	  after=$$$$(cat $(call eco_results,$1)/5_2_eco_strip.txt 2>/dev/null | wc -l); \
+	  [ $$$$after -gt $$$$before ] || exit 1; \
+	  echo "== $1: $(ECO) route again in a new session, with the nets of pins without access point stripped"; \
+	done; exit 1
 
 # Timing repair on the patched layout in the rounds of the released flow
 $(call eco_results,$1)/6_1_fill.odb: $(call eco_results,$1)/5_route.odb $(call stamps,$1)/$(ECO)_repair.sum
@@ -96,18 +119,19 @@ $(call eco_results,$1)/6_final.gds: $(call eco_results,$1)/6_1_fill.odb
 $(call stamps,$1)/route_check.sum: FORCE
 	@mkdir -p $$(@D)
 	@$$(call digest,flow/$1/config.mk flow/scripts/eco_route_check.tcl flow/scripts/eco_route.tcl $(ECO_ROUTE_SCRIPTS_$1)) > $$@.new
-	@echo "$(ECO_PATCH_ARGS_$1)" >> $$@.new
+	@echo "$(ECO_NET_ROUTE_ARGS_$1)" >> $$@.new
 	$$(update_if_changed)
 
 $(call work,$1)/route_check.log: $(call results,$1)/5_route.odb $(call stamps,$1)/route_check.sum
 	@echo "== $1: new-session route of the released routed database"
-	$(call orfs,$1) FLOW_VARIANT=route_check $(ECO_PATCH_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_check.tcl \
+	$(call orfs,$1) FLOW_VARIANT=route_check $(ECO_NET_ROUTE_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_check.tcl \
 	  RUN_LOG_NAME_STEM=9_route_check RESULTS_DIR=$(call results,$1) VTX_ROUTE_CHECK_INST='u_config.g_path[28].entry[6]' > $$@.new
 	mv $$@.new $$@
 
-.PHONY: $(ECO)-synth-$1 $(ECO)-patch-$1 $(ECO)-$1 route-check-$1
+.PHONY: $(ECO)-synth-$1 $(ECO)-place-$1 $(ECO)-patch-$1 $(ECO)-$1 route-check-$1
 route-check-$1: $(call work,$1)/route_check.log
 $(ECO)-synth-$1: $(call eco_results,$1)/1_2_yosys.v
+$(ECO)-place-$1: $(call eco_results,$1)/5_1_eco_place.odb
 $(ECO)-patch-$1: $(call eco_results,$1)/5_route.odb
 $(ECO)-$1: $(call eco_results,$1)/6_final.gds
 endef

@@ -638,17 +638,122 @@ def main():
             return nets
 
         # A register whose new data function is its old one gated by another
-        # net gets one gate on its old data net: new = old & X or new = old | X,
-        # with X a net of the new netlist, or of two of them, or of a gate
-        # already added. Otherwise its whole cone is copied.
+        # net gets one gate on its old data net: new = old & X or new = old | X.
+        # X is taken first from early nets of the layout: nets that a register
+        # or a port drives, or a gate whose inputs all are such nets, alone or
+        # two of them combined. The old data net, which ends the register's
+        # longest path, then passes one gate more, and X arrives early. Only
+        # where no early X exists is X a net of the new netlist's cone, or of
+        # two of them, or of a gate already added; and where none of these
+        # serves, the whole cone is copied. (IHP: a cone-based X for the
+        # count's top bit put five copied gates after the old logic, and
+        # setup missed by 0.81 ns.)
         mask = layout.mask
+        starts = set(layout_inputs)
+        for bit, (driver, driver_pin) in layout.drivers.items():
+            if driver in layout.registers:
+                starts.add(bit)
 
-        def rectify(old_word, target, bit):
+        def usable(word):
+            return args.min_ones <= bin(word).count("1") <= layout.width - args.min_ones
+
+        # Support of a net of the new netlist: the layout nets of the
+        # registers and ports that its cone starts from
+        def support(bit):
+            nets = set()
+            for net in cone_nets(bit):
+                if net in new.drivers and new.drivers[net][0] in new.registers:
+                    key = register_key(new.drivers[net][0])
+                    if key not in layout.keys:
+                        continue
+                    layout_name = layout.keys[key]
+                    master, pins = netlists["layout"].instances[layout_name]
+                    for pin, pin_bit in pins.items():
+                        if cells[master]["pins"][pin]["direction"] == "output":
+                            nets.add(pin_bit)
+                elif net not in new.drivers and net in layout.value and not net.startswith("1'b"):
+                    nets.add(net)
+            return nets
+
+        # Early nets within a support: its own nets, the layout's gates whose
+        # inputs all lie in it, and the patch's gates built from it
+        gate_support = {}
+
+        def early_pool(nets):
+            pool = [(0, ("old", net), layout.value[net]) for net in sorted(nets) if usable(layout.value[net])]
+            seen = set()
+            for net in sorted(nets):
+                for load, load_pin in layout.loads.get(net, []):
+                    if load in seen or load in layout.registers:
+                        continue
+                    seen.add(load)
+                    master, pins = netlists["layout"].instances[load]
+                    inputs = [b for p, b in pins.items() if cells[master]["pins"][p]["direction"] != "output"]
+                    if all(b in nets or b.startswith("1'b") for b in inputs):
+                        for p, b in pins.items():
+                            if cells[master]["pins"][p]["direction"] == "output" and usable(layout.value.get(b, 0)):
+                                pool.append((1, ("old", b), layout.value[b]))
+            for net_name, word in gate_values.items():
+                if gate_support.get(net_name, {None}) <= nets:
+                    pool.append((1, ("gate", net_name), word))
+            return pool
+
+        def rectify_early(target, care, nets):
+            pool = early_pool(nets)
+            best = None
+            # one net alone, a gate already added first
+            for depth, operand, word in pool:
+                for inverted in (False, True):
+                    value = ~word & mask if inverted else word
+                    if (value ^ target) & care == 0:
+                        score = (depth + inverted, -1 if operand[0] == "gate" else 0)
+                        if best is None or score < best[0]:
+                            best = (score, [(operand, inverted)], None)
+            if best is not None:
+                return best
+            # two nets, through one AND or OR
+            ones = target & care
+            zeros = ~target & care & mask
+            covering = []
+            clear = []
+            for depth, operand, word in pool:
+                for inverted in (False, True):
+                    value = ~word & mask if inverted else word
+                    if ones & ~value == 0:
+                        covering.append((depth + inverted, operand, inverted, value))
+                    if value & zeros == 0:
+                        clear.append((depth + inverted, operand, inverted, value))
+            for combine, group in (("and", covering), ("or", clear)):
+                for first in range(len(group)):
+                    for second in range(first + 1, len(group)):
+                        value = group[first][3] & group[second][3] if combine == "and" else group[first][3] | group[second][3]
+                        if (value ^ target) & care == 0:
+                            score = (max(group[first][0], group[second][0]) + 1, group[first][2] + group[second][2])
+                            if best is None or score < best[0]:
+                                best = (score, [(group[first][1], group[first][2]), (group[second][1], group[second][2])], combine)
+            return best
+
+        def rectify(old_word, target, bit, allow_cone):
             if target & ~old_word & mask == 0:
                 operation, care = "and", old_word
             elif old_word & ~target & mask == 0:
                 operation, care = "or", ~old_word & mask
             else:
+                return None
+            nets = support(bit)
+            best = rectify_early(target, care, nets)
+            if best is not None:
+                operands = []
+                for operand, inverted in best[1]:
+                    operands.append(make_gate("inv", [operand]) if inverted else operand)
+                gated = operands[0] if best[2] is None else make_gate(best[2], operands)
+                for operand in operands:
+                    if operand[0] == "gate":
+                        gate_support.setdefault(operand[1], set()).update(nets)
+                if gated[0] == "gate":
+                    gate_support.setdefault(gated[1], set()).update(nets)
+                return operation, gated
+            if not allow_cone:
                 return None
             candidates = []
             for net in cone_nets(bit):
@@ -706,19 +811,21 @@ def main():
                     fail(f"register {name} stores D in one netlist and !D in the other")
                 pending.append((name, pin, bit, layout_pins[pin]))
 
-        # Two passes, so that a register can use a gate added for another
+        # Two passes with early nets and the gates added so far, so that a
+        # register can use a gate added for another, then one that may take X
+        # from the new netlist's cone
         gated = {}
-        for attempt in (1, 2):
+        for attempt in (1, 2, 3):
             for name, pin, bit, old_net in pending:
                 if (name, pin) not in gated:
-                    result = rectify(layout.value[old_net], new.value[bit], bit)
+                    result = rectify(layout.value[old_net], new.value[bit], bit, attempt == 3)
                     if result is not None:
                         gated[(name, pin)] = result
         for name, pin, bit, old_net in pending:
             if (name, pin) in gated:
                 operation, operand = gated[(name, pin)]
                 kind, net = place_operand(make_gate(operation, [("old", old_net), operand]))
-                log(f"  {name}/{pin}: {operation} of its old data net")
+                log(f"  {name}/{pin}: {operation} of its old data net with {operand[1]}")
             else:
                 kind, net = copy_net(bit)
                 log(f"  {name}/{pin}: cone copied")

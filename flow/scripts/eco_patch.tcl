@@ -149,8 +149,30 @@ set new_insts {}
 foreach cell $eco_cells {
   lappend new_insts [$block findInst [lindex $cell 0]]
 }
+# A gate that drives a changed register's data pin goes beside the register:
+# its input from the old data net ends the register's longest path, and any
+# place between that net's driver and the register keeps the path's wire as it
+# was. Its other input arrives early and takes the longer wire.
+set final_gates {}
+foreach register $eco_registers {
+  lassign $register inst_name pin_name net_name old_name
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+      dict set final_gates [[$iterm getInst] getName] [$block findInst $inst_name]
+    }
+  }
+}
+utl::info FLW 828 "ECO: [dict size $final_gates] gates placed beside the registers that they feed."
 for {set pass 0} {$pass < 2} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $final_gates [$inst getName]]} {
+      set register [dict get $final_gates [$inst getName]]
+      set box [$register getBBox]
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -197,13 +219,19 @@ set_placement_padding -instances [get_cells $new_names] -left 0 -right 0
 check_placement -verbose
 global_connect
 
-# Route the touched nets again
-source $::env(FLOW_COMMON_DIR)/eco_route.tcl
-
-# Fill and write the routed database for the timing repair
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-utl::info FLW 808 "ECO: patch placed and routed with $markers markers."
+# Strip the touched nets' wires and close the incremental global route, which
+# gives them new guides. Every other net keeps its wires and the guides of the
+# released route. The route stage (eco_route_stage.tcl) starts from here.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set stream [open $::env(RESULTS_DIR)/5_1_eco_touched.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+write_db $::env(RESULTS_DIR)/5_1_eco_place.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_eco_place.sdc
+utl::info FLW 823 "ECO: patch placed, [dict size $touched] nets to route."

@@ -1,9 +1,23 @@
 # Route of changed nets on a routed database
 
 # The caller starts the incremental global route, then strips or changes the
-# nets and lists their names in the dict touched. Leaves the database routed,
-# with no guides, and the number of markers in markers.
+# nets and lists their names in the dict touched; or, with ::eco_stripped set,
+# has already stripped them and closed the global route. Leaves the database
+# routed, and the number of markers in markers.
+#
+# VTX_ECO_ROUTE_GUIDES chooses which nets the detailed router may move:
+#   touched  only the touched nets keep their guides, every other net keeps
+#            its wires as a fixed obstacle; the guides are cleared at the end
+#   all      every net keeps its guides, so the router may move neighbours
+#            (the released flow's timing ECO routes so)
 set block [ord::get_db_block]
+set guide_mode touched
+if {[env_var_exists_and_non_empty VTX_ECO_ROUTE_GUIDES]} {
+  set guide_mode $::env(VTX_ECO_ROUTE_GUIDES)
+}
+if {$guide_mode ni {touched all}} {
+  utl::error FLW 825 "VTX_ECO_ROUTE_GUIDES is $guide_mode, not touched or all."
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -16,8 +30,10 @@ foreach name [dict keys $touched] {
   incr rerouted
   puts "eco: route $name"
 }
-global_route -end_incremental
-utl::info FLW 809 "ECO: $rerouted nets to route."
+if {![info exists ::eco_stripped]} {
+  global_route -end_incremental
+}
+utl::info FLW 809 "ECO: $rerouted nets to route, guides kept on $guide_mode nets."
 
 # Keep the global-route guides of the touched nets alone. The routed database
 # keeps every net's guides, and the detailed router routes every net that has
@@ -26,7 +42,7 @@ utl::info FLW 809 "ECO: $rerouted nets to route."
 # access point on an unchanged database).
 set kept 0
 set saved_guides {}
-foreach net [$block getNets] {
+foreach net [expr {$guide_mode eq "touched" ? [$block getNets] : {}}] {
   if {[dict exists $touched [$net getName]]} {
     incr kept
   } elseif {[llength [$net getGuides]] > 0} {
@@ -39,7 +55,9 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-utl::info FLW 810 "ECO: guides kept on $kept touched nets only."
+if {$guide_mode eq "touched"} {
+  utl::info FLW 810 "ECO: guides kept on $kept touched nets only."
+}
 
 # Take the tree's non-default rule off the clock nets that keep their wires.
 # In a new session the router checks the rule's double spacing against the
@@ -47,13 +65,15 @@ utl::info FLW 810 "ECO: guides kept on $kept touched nets only."
 # markers that it cannot clear on nets without guides (IHP: 108 Metal2
 # spacing markers and shorts beside CTS_NDR nets).
 set ndr_cleared 0
-foreach net [$block getNets] {
+foreach net [expr {$guide_mode eq "touched" ? [$block getNets] : {}}] {
   if {![dict exists $touched [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr ndr_cleared
   }
 }
-utl::info FLW 811 "ECO: non-default rule taken off $ndr_cleared routed clock nets."
+if {$guide_mode eq "touched"} {
+  utl::info FLW 811 "ECO: non-default rule taken off $ndr_cleared routed clock nets."
+}
 if {[env_var_exists_and_non_empty VTX_ECO_ROUTE_TCL]} {
   source $::env(VTX_ECO_ROUTE_TCL)
 }
@@ -105,10 +125,27 @@ set iterations [expr {min($full_iterations, 8)}]
 if {[env_var_exists_and_non_empty VTX_ECO_EARLY_ITERATIONS]} {
   set iterations [expr {min($full_iterations, $::env(VTX_ECO_EARLY_ITERATIONS))}]
 }
+# With every guide kept there is no neighbour to hand on: one route of the
+# flow's full count
+if {$guide_mode eq "all"} {
+  set rounds 1
+  set iterations $full_iterations
+}
 # Strip a net that kept its wires and give it its guides back, so that the
 # next route takes it too
 proc hand_on {name} {
   set block [ord::get_db_block]
+  if {$::guide_mode eq "all"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $::touched $name]} {
+      return 0
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::touched $name 1
+    return 1
+  }
   if {[dict exists $::touched $name] || ![dict exists $::saved_guides $name]} {
     return 0
   }
@@ -144,6 +181,25 @@ proc eco_detailed_route {route_args} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
     if {$attempt == 4 || [llength $pins] == 0} {
       error $message
+    }
+    # With VTX_ECO_STRIP_FILE set, name the pins' nets there and stop, so that
+    # the stage routes again in a new session with those nets stripped. A
+    # route started again in the session of the failed one stood still from
+    # its fourth iteration on, with no worker run (ASAP7, K1-E5: 370 markers).
+    if {[env_var_exists_and_non_empty VTX_ECO_STRIP_FILE]} {
+      set stream [open $::env(VTX_ECO_STRIP_FILE) a]
+      foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"
+            || [$iterm getNet] eq "NULL"} {
+          close $stream
+          utl::error FLW 821 "Pin $pin has no access point, and its net cannot be routed again."
+        }
+        puts $stream [[$iterm getNet] getName]
+      }
+      close $stream
+      utl::error FLW 826 "Pins without access point; their nets are named in $::env(VTX_ECO_STRIP_FILE) for a route in a new session."
     }
     foreach {line pin} $pins {
       set split [string last / $pin]
@@ -206,7 +262,9 @@ if {$markers > 0} {
 
 # Clear the remaining guides too, so that a later route in a new session
 # routes only the nets that its own change touches
-foreach net [$block getNets] {
-  $net clearGuides
+if {$guide_mode eq "touched"} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
 }
 
