@@ -170,14 +170,18 @@ table. Every testbench run named here passes on the RTL of both levels (CI).
        markers with nothing changed and loses a scan-enable pin's access
        point (DRT-1231, trial H1-N), so no ASAP7 ECO that routes can close.
      - serious
-     - The routed database keeps every net's guides, so the router routed
-       the whole block again. The ECO route keeps the guides of the touched
-       nets alone, takes the tree's non-default rule off clock nets that keep
-       their wires, strips a net whose pin loses its access point, and hands
-       nets beside a marker on to another round.
+     - Two causes. First, a route started again in the session of a route
+       that stopped on DRT-1231 keeps that route's state and runs no worker
+       (K1-E5: 370 markers at the stop, 370 in iterations 4 to 20). The ECO
+       route names the net of a pin without access point and stops, and the
+       stage routes again in a new session with that net stripped. Second,
+       a net without guides is a fixed obstacle, so the ECO route keeps every
+       net's guides and the router may move neighbours.
      - ``make route-check-asap7`` on K1's released database: 25 nets, among
        them both nets of the flop that lost its access point, stripped and
-       routed in a new session, no marker (runs record, Release 1.1 ECO)
+       routed in a new session, no marker. ASAP7 ECO route of K1-E6: DRT-1231
+       in the first session, no marker after iteration 3 of the second
+       (runs record, Release 1.1 ECO)
    * - R4-2
      - The detailed-route digest of IHP holds the ASAP7-only V1 keep-out
        scripts, so an edit of them reruns IHP's routing.

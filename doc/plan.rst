@@ -546,20 +546,31 @@ flag, 12 bits a lane) get a new next-state function. The ECO stage
    values on ports and register outputs, a quarter of them biased towards 0
    or 1 so that wide ANDs and ORs take both values.
 #. Give each changed register one gate on its old data net where its new
-   function allows (new = old AND x, or old OR x), with x built from nets of
-   the new netlist. Otherwise copy its fan-in cone from the new netlist down
-   to the nets that the layout already has with the same function. Nearly
-   constant nets are never taken as such cuts.
+   function allows (new = old AND x, or old OR x). x is built first from the
+   layout's nets of the registers and ports that the register's new cone
+   starts from, and from the gates already added for other registers: one such
+   net, or two through one AND or OR, with inverters where needed. The old data
+   net ends the register's longest path, so it then passes one gate more, and
+   x arrives early. Only where no such x exists is x taken from the new
+   netlist's cone, or the whole fan-in cone copied down to the nets that the
+   layout already has with the same function. Nearly constant nets are never
+   taken as such cuts.
 #. Check the patched layout against the new netlist on a second set of
    values. On a miss, the second set joins the first and the choice is made
    again. Sign-off's equivalence check then compares the final netlist with
    the synthesized patched RTL.
 #. Remove the fillers, add the cells and wire them, move each register's data
    pin to its new net, and remove the gates that no longer drive anything.
-#. Place each new cell at the centre of the cells it connects to, and
-   legalize with every start cell locked.
-#. Route the touched nets again, repair antennas, fill, and write the routed
-   database.
+#. Place each gate that feeds a register beside that register, and each
+   other new cell at the centre of the cells it connects to. Legalize with
+   every start cell locked and a site of room on each side of each new cell.
+#. Strip the touched nets' wires and close the incremental global route that
+   was opened before the edit, which gives them guides (5_1_eco_place.odb).
+#. Route in a stage of its own with every net's guides kept, so that the
+   detailed router may move the neighbours of the new cells, repair antennas,
+   fill, and write the routed database. Where a pin has no access point
+   (DRT-1231), its net is stripped too and the stage routes again in a new
+   session.
 #. Repair timing in the ECO's rounds (sizing and pin swaps, as in the
    released flow, without IHP's area recovery or setup margin), extract as
    sign-off does, and stream the GDS.

@@ -34,10 +34,13 @@ ECO_ROUTE_SCRIPTS_asap7 := $(DETAIL_ROUTE_SCRIPTS_asap7)
 ECO_ROUTE_SCRIPTS_ihp   :=
 
 # Timing repair after the patch, as in the released flow but with no area
-# recovery and, on IHP, no setup margin, so that it touches only what the
-# patch puts at risk
+# recovery and, on IHP, no clock delays (useful skew), so that it touches
+# only what the patch puts at risk and leaves the clock tree as released.
+# IHP's setup repair aims at the released margin of 0.05 ns: aimed at 0, its
+# sizing stood at -0.030 ns after each reroute (run K1-E6), as the released
+# flow's comment on that margin foresees.
 ECO_REPAIR_ARGS_asap7 := $(ECO_ROUTE_ARGS_asap7)
-ECO_REPAIR_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp) VTX_ECO_SETUP_MARGIN=0
+ECO_REPAIR_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp) VTX_SKEW_BUFFER=
 
 eco_results = $(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/$(ECO)
 eco_json    = designs/vtx_tagger_$1_$(ECO).json
@@ -115,7 +118,8 @@ $(call eco_results,$1)/6_final.gds: $(call eco_results,$1)/6_1_fill.odb
 	$(call orfs,$1) FLOW_VARIANT=$(ECO) do-gds
 
 # New-session route of the released routed database: the nets of one scan
-# flop and every 2000th signal net are stripped and routed as the ECO routes
+# flop and every 2000th signal net are stripped and routed with the guides of
+# the stripped nets alone, every other net a fixed obstacle
 $(call stamps,$1)/route_check.sum: FORCE
 	@mkdir -p $$(@D)
 	@$$(call digest,flow/$1/config.mk flow/scripts/eco_route_check.tcl flow/scripts/eco_route.tcl $(ECO_ROUTE_SCRIPTS_$1)) > $$@.new
@@ -124,7 +128,7 @@ $(call stamps,$1)/route_check.sum: FORCE
 
 $(call work,$1)/route_check.log: $(call results,$1)/5_route.odb $(call stamps,$1)/route_check.sum
 	@echo "== $1: new-session route of the released routed database"
-	$(call orfs,$1) FLOW_VARIANT=route_check $(ECO_NET_ROUTE_ARGS_$1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_check.tcl \
+	$(call orfs,$1) FLOW_VARIANT=route_check $(ECO_NET_ROUTE_ARGS_$1) VTX_ECO_ROUTE_GUIDES=touched run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_check.tcl \
 	  RUN_LOG_NAME_STEM=9_route_check RESULTS_DIR=$(call results,$1) VTX_ROUTE_CHECK_INST='u_config.g_path[28].entry[6]' > $$@.new
 	mv $$@.new $$@
 

@@ -211,12 +211,102 @@ K1-E4, with that change, routed the new nets and still did not converge:
      - stopped
      - 215, unchanged in every iteration; stopped
 
-The markers stand still from one iteration to the next, and most name a new
-net, so the router finds no move for the new nets' own shapes near their pins.
-The next step is to read the shapes under these markers in the layout (pin
-access of the new cells, and the guides that the incremental global route
-gave the new nets) before another run. Three different attempts (E2 to E4)
-have not closed the ECO route, so both ECO levels stay unsigned.
+The markers stand still from one iteration to the next. A count of E4's
+markers against the list of touched nets showed that every one lies between a
+touched or new net and a net that kept its wires: 203 and 165 of ASAP7's 408,
+82 and 128 of IHP's 215. A net without guides is a fixed obstacle to the
+detailed router, and the new cells stand where the fillers stood, under wires
+of such nets. Handing on the neighbours named by markers did not free them
+(IHP, 45 nets handed on, 215 markers in every later iteration).
+
+Attempts E5 to E7
+-----------------
+
+E5 keeps every net's guides, as the released flow's timing ECO does, so that
+the router may move the new cells' neighbours. The route is a stage of its
+own (``5_2_eco_route``) that starts from the placed patch
+(``5_1_eco_place.odb``), so that it can run again without the cone copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - ASAP7
+     - IHP
+   * - K1-E5
+     - every net's guides kept
+     - DRT-1231 on the same scan-enable pin at 80% of iteration 0, with 370
+       markers; the route started again in the same session stood at 370
+       markers from iteration 4 to 20 with no worker run (0 s an
+       iteration); stopped
+     - no marker after iteration 4 (508, 231, 234, 8, 0), a first route of
+       4 minutes; 2 antenna violations repaired and routed again to no
+       marker; frozen check passed, 63 cells added, 238 nets rerouted.
+       Setup at the timing ECO's start -0.8075 ns at 23 endpoints; stopped
+       in its round 2 at -0.190 ns
+   * - K1-E6
+     - E5, with the route started again in a new session where a pin has
+       no access point, and the cone copy of E6 (below)
+     - 46 cells, 92 nets routed. DRT-1231 on the same pin in the first
+       session; in the second, with ``net4592`` stripped, 212, 46, 41 and 0
+       markers after iterations 0 to 3 (15 minutes, 16.6 GB). Frozen check
+       passed, 113 nets rerouted. Setup +15.03 ps and hold +6.56 ps at the
+       timing ECO's start, which changed nothing
+     - 51 cells, 96 nets routed, no marker. Frozen check passed, 159 nets
+       rerouted. Setup at the timing ECO's start -0.1730 ns at 9 endpoints;
+       sizing and pin swaps reached -0.0341 and -0.0299 ns in rounds 1 and
+       2; stopped in round 3
+   * - K1-E7
+     - IHP: E6 with the released flow's clock delays on single registers
+       (useful skew) in the timing ECO
+     - (as E6)
+     - see below
+
+The route of E5 on ASAP7 shows why the same-session restart of the released
+flow's ECO route fails on this database: the count of 370 markers at the
+DRT-1231 stop is the count that the restarted route then kept, with no worker
+run in 16 iterations. The ECO route names the pin's net in
+``5_2_eco_strip.txt`` and stops (FLW-0826), and ``flow/eco.mk`` runs the stage
+again in a new session with that net stripped, up to three times. This is
+the fix of R4-1 on the ECO itself.
+
+E5's timing showed the cost of the first cone copy. The worst IHP path
+(``g_encoder[2]...stage7...value[21]``, the no-vertex flag) passed the old
+logic and then five copied gates (and4, buf_4, nand2 with 0.77 ns of slew,
+a21oi, or2): the cheapest term that the search found for the flag was a
+net deep in the new netlist's cone. From E6 the cone copy builds each
+gating term from the layout's nets of the registers and ports that the
+register's new cone starts from (the lane's S6 present, z0 and t0 saturation
+flags), one of them or two through one AND or OR, and places each gate that
+feeds a register beside that register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone copy (E6)
+     - ASAP7
+     - IHP
+   * - Registers with a new next state
+     - 36
+     - 36
+   * - Cells added
+     - 46: 39 AND2, 4 inverters, 3 OR2
+     - 51: 39 and2, 9 inverters, 3 or2
+   * - Nets to route
+     - 91 (46 new, 36 old data nets, 9 inputs that gain a load), and
+       ``net4592``
+     - 96
+   * - Choice rounds
+     - 3
+     - 3
+   * - Time of the script alone on the same inputs
+     - 4 minutes 22 s
+     - 4 minutes 21 s
+
+A lane takes 15 to 17 cells, against the minimum of 15 (plan, Functional ECO
+of release 1.1). Every one of the 36 registers got one gate on its old data
+net; no cone was copied.
 
 Bounds of the ECO
 -----------------
