@@ -561,6 +561,11 @@ flag, 12 bits a lane) get a new next-state function. The ECO stage
    the synthesized patched RTL.
 #. Remove the fillers, add the cells and wire them, move each register's data
    pin to its new net, and remove the gates that no longer drive anything.
+#. On IHP, where a buffer alone drives a changed register's old data net,
+   the buffer becomes that register's gate: it takes the AND or OR cell of
+   no greater width at its own place, with the gating term on its second
+   input, and the patch's gate goes. The data then pass no stage more than
+   in 1.0.
 #. Place each gate that feeds a register beside that register, and each
    other new cell at the centre of the cells it connects to. Legalize with
    every start cell locked and a site of room on each side of each new cell.

@@ -20,9 +20,11 @@ $(ECO)-source:
 	@rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
 	@rm -rf $(ECO_SOURCE).new
 
-# Patch gates of each kit
+# Patch gates of each kit, and on IHP the buffers that may become the patch's
+# gate in place (same or smaller width)
 ECO_PATCH_ARGS_asap7 := VTX_ECO_AND2=AND2x2_ASAP7_75t_R VTX_ECO_OR2=OR2x2_ASAP7_75t_R VTX_ECO_INV=INVx1_ASAP7_75t_R
-ECO_PATCH_ARGS_ihp   := VTX_ECO_AND2=sg13g2_and2_1 VTX_ECO_OR2=sg13g2_or2_1 VTX_ECO_INV=sg13g2_inv_1
+ECO_PATCH_ARGS_ihp   := VTX_ECO_AND2=sg13g2_and2_1 VTX_ECO_OR2=sg13g2_or2_1 VTX_ECO_INV=sg13g2_inv_1 \
+  VTX_ECO_ABSORB='sg13g2_buf_2:sg13g2_and2_1:sg13g2_or2_1 sg13g2_buf_4:sg13g2_and2_2:sg13g2_or2_2'
 # Settings of the patch's route. ASAP7 routes to iteration 20 as the released
 # flow does.
 ECO_ROUTE_GUIDES ?= all

@@ -80,6 +80,115 @@ foreach register $eco_registers {
 }
 utl::info FLW 806 "ECO: [llength $eco_cells] cells and [llength $eco_nets] nets added, [llength $eco_registers] register inputs moved."
 
+# Where a buffer alone drives a changed register's old data net, the buffer
+# becomes the gate: it takes the master of VTX_ECO_ABSORB's AND or OR cell of
+# no greater width, at its own place, and the patch's gate goes. The data then
+# pass no stage more than before. Each entry is BUFFER:AND:OR. (IHP, run K1-E6:
+# 20 of the 36 old data nets come from buffers, and the paths through the
+# patch's gate after them missed setup by up to 0.030 ns.)
+set absorbed 0
+if {[env_var_exists_and_non_empty VTX_ECO_ABSORB]} {
+  set absorb {}
+  foreach entry $::env(VTX_ECO_ABSORB) {
+    lassign [split $entry :] buffer and_master or_master
+    dict set absorb $buffer [list $and_master $or_master]
+  }
+  set kept_cells {}
+  foreach register $eco_registers {
+    lassign $register inst_name pin_name net_name old_name
+    set net [$block findNet $net_name]
+    set old_net [$block findNet $old_name]
+    set gate NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    set buffer NULL
+    set old_loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr old_loads
+      }
+    }
+    if {$gate eq "NULL" || $buffer eq "NULL" || $old_loads != 1 || [llength [$old_net getBTerms]] > 0
+        || ![dict exists $absorb [[$buffer getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set gate_master [[$gate getMaster] getName]
+    lassign [dict get $absorb [[$buffer getMaster] getName]] and_master or_master
+    if {$gate_master eq $::env(VTX_ECO_AND2)} {
+      set master_name $and_master
+    } elseif {$gate_master eq $::env(VTX_ECO_OR2)} {
+      set master_name $or_master
+    } else {
+      continue
+    }
+    # the gate's other input
+    set other NULL
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $old_net} {
+        set other [$iterm getNet]
+      }
+    }
+    if {$other eq "NULL"} {
+      continue
+    }
+    # The buffer's place, orientation, input net and name stay
+    set name [$buffer getName]
+    set location [$buffer getLocation]
+    set orient [$buffer getOrient]
+    set status [$buffer getPlacementStatus]
+    set input NULL
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set gate_name [$gate getName]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $net
+    dict unset touched $net_name
+    odb::dbInst_destroy $buffer
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $cell setOrient $orient
+    $cell setLocation {*}$location
+    $cell setPlacementStatus $status
+    set inputs {}
+    foreach mterm [[$cell getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        lappend inputs [$mterm getName]
+      }
+    }
+    set inputs [lsort $inputs]
+    [$cell findITerm [lindex $inputs 0]] connect $input
+    [$cell findITerm [lindex $inputs 1]] connect $other
+    foreach mterm [[$cell getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        [$cell findITerm [$mterm getName]] connect $old_net
+      }
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $old_net
+    dict set touched [$input getName] 1
+    dict set touched [$other getName] 1
+    dict set touched $old_name 1
+    dict set absorbed_gates $gate_name 1
+    incr absorbed
+    puts "eco: $name becomes $master_name in place of $gate_name"
+  }
+  foreach cell $eco_cells {
+    if {![info exists absorbed_gates] || ![dict exists $absorbed_gates [lindex $cell 0]]} {
+      lappend kept_cells $cell
+    }
+  }
+  set eco_cells $kept_cells
+}
+utl::info FLW 829 "ECO: $absorbed buffers became the patch's gates."
+
 # Remove the gates that drive nothing any more, back from the old data nets
 proc net_loads {net} {
   set loads 0
@@ -157,6 +266,9 @@ set final_gates {}
 foreach register $eco_registers {
   lassign $register inst_name pin_name net_name old_name
   set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
       dict set final_gates [[$iterm getInst] getName] [$block findInst $inst_name]
