@@ -15,6 +15,22 @@ vtx_tagger_asap7,setup_slack_ns,0.014922
 vtx_tagger_asap7,synth_cells,42011
 vtx_tagger_asap7,timed_endpoints,39744
 vtx_tagger_asap7,wire_length_um,264563
+vtx_tagger_asap7_eco1,bench_latency_cycles,9
+vtx_tagger_asap7_eco1,bench_showers_per_cycle,3
+vtx_tagger_asap7_eco1,cell_area_um2,7599.46
+vtx_tagger_asap7_eco1,core_area_um2,13187.7
+vtx_tagger_asap7_eco1,die_area_um2,14292.2
+vtx_tagger_asap7_eco1,die_aspect,1.19999
+vtx_tagger_asap7_eco1,excepted_endpoints,3096
+vtx_tagger_asap7_eco1,exceptions,18
+vtx_tagger_asap7_eco1,hold_slack_ns,0.006693
+vtx_tagger_asap7_eco1,max_delays_ns,32.7688
+vtx_tagger_asap7_eco1,period_ns,0.92293
+vtx_tagger_asap7_eco1,power_mw,14.5034
+vtx_tagger_asap7_eco1,setup_slack_ns,0.01503
+vtx_tagger_asap7_eco1,synth_cells,42065
+vtx_tagger_asap7_eco1,timed_endpoints,39744
+vtx_tagger_asap7_eco1,wire_length_um,264975
 vtx_tagger_ihp,bench_latency_cycles,9
 vtx_tagger_ihp,bench_showers_per_cycle,3
 vtx_tagger_ihp,cell_area_um2,1.10923e+06
