@@ -36,13 +36,15 @@ ECO_ROUTE_SCRIPTS_asap7 := $(DETAIL_ROUTE_SCRIPTS_asap7)
 ECO_ROUTE_SCRIPTS_ihp   :=
 
 # Timing repair after the patch, as in the released flow but with no area
-# recovery and, on IHP, no clock delays (useful skew), so that it touches
-# only what the patch puts at risk and leaves the clock tree as released.
-# IHP's setup repair aims at the released margin of 0.05 ns: aimed at 0, its
-# sizing stood at -0.030 ns after each reroute (run K1-E6), as the released
-# flow's comment on that margin foresees.
+# recovery, so that it touches only what the patch puts at risk. IHP's setup
+# repair aims at the released margin of 0.05 ns and keeps the released flow's
+# clock delay on a single register (useful skew), which acts only where sizing
+# cannot reach that margin. Aimed at 0 with sizing alone, it stood at -0.030 ns
+# after each reroute (run K1-E6); with the buffers turned into gates and
+# sizing alone, at -0.017 ns on one tag register whose outputs had 3.7 ns to
+# spare (K1-E9).
 ECO_REPAIR_ARGS_asap7 := $(ECO_ROUTE_ARGS_asap7)
-ECO_REPAIR_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp) VTX_SKEW_BUFFER=
+ECO_REPAIR_ARGS_ihp   := $(DETAIL_ROUTE_ARGS_ihp)
 
 eco_results = $(call work,$1)/results/$(PLATFORM_$1)/vtx_tagger/$(ECO)
 eco_json    = designs/vtx_tagger_$1_$(ECO).json
@@ -134,7 +136,13 @@ $(call work,$1)/route_check.log: $(call results,$1)/5_route.odb $(call stamps,$1
 	  RUN_LOG_NAME_STEM=9_route_check RESULTS_DIR=$(call results,$1) VTX_ROUTE_CHECK_INST='u_config.g_path[28].entry[6]' > $$@.new
 	mv $$@.new $$@
 
-.PHONY: $(ECO)-synth-$1 $(ECO)-place-$1 $(ECO)-patch-$1 $(ECO)-$1 route-check-$1
+# Picture of the ECO's final layout, the patch highlighted
+image-$(ECO)-$1:
+	@mkdir -p runs/images
+	$(call orfs,$1) FLOW_VARIANT=$(ECO) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_image.tcl RUN_LOG_NAME_STEM=7_image \
+	  VTX_ECO_PREFIX=$(ECO)_ LAYOUT_IMAGE=$(CURDIR)/runs/images/vtx_tagger_$1_$(ECO)_final.png
+
+.PHONY: $(ECO)-synth-$1 $(ECO)-place-$1 $(ECO)-patch-$1 $(ECO)-$1 route-check-$1 image-$(ECO)-$1
 route-check-$1: $(call work,$1)/route_check.log
 $(ECO)-synth-$1: $(call eco_results,$1)/1_2_yosys.v
 $(ECO)-place-$1: $(call eco_results,$1)/5_1_eco_place.odb

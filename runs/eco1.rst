@@ -261,7 +261,33 @@ own (``5_2_eco_route``) that starts from the placed patch
      - IHP: E6 with the released flow's clock delays on single registers
        (useful skew) in the timing ECO
      - (as E6)
-     - see below
+     - no clock delay added: sizing reached its aim of 0 on the estimated
+       parasitics before the delays are considered, and the extracted
+       layout then missed again (-0.0341 ns after round 1); stopped
+   * - K1-E8
+     - IHP: E6 with the timing ECO aimed at the released margin of 0.05 ns,
+       without clock delays
+     - (as E6)
+     - -0.0328 ns at 3 endpoints after round 1; stopped
+   * - K1-E9
+     - IHP: E8 with each buffer that alone drove an old data net turned
+       into the register's gate (20 of 36)
+     - (as E6)
+     - 31 cells added, 96 nets routed, no marker. Setup at the timing ECO's
+       start -0.1991 ns at 14 endpoints (the and2_1 in a buffer's place
+       drives the buffer's wire), -0.0171 ns at 1 endpoint after round 1,
+       -0.0295 ns after round 2; stopped. The one miss, lane 1's count bit
+       ``value[19]``, passes a nor2 and the patch's and2 (0.162 ns); its
+       register's outputs had 3.7 ns to spare
+   * - K1-E10
+     - IHP: E9 with the released flow's clock delays on single registers,
+       which act where sizing cannot reach the 0.05 ns margin
+     - (as E6)
+     - round 1: 18 cells sized up, one buffer ahead of the clock of
+       ``u_shower_input.available[1]`` (a port path of 1.0 at +0.008 ns,
+       under the margin), -0.0171 ns at 1 endpoint; round 2: one buffer
+       ahead of the clock of lane 1's ``value[19]``, setup +0.0140 ns and
+       hold +0.0501 ns, no marker
 
 The route of E5 on ASAP7 shows why the same-session restart of the released
 flow's ECO route fails on this database: the count of 370 markers at the
