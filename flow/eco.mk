@@ -5,26 +5,28 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
 ECO_SOURCE  := $(CURDIR)/build/$(ECO)/src
 
 # Patched copy of the sources, rewritten file by file only where the content
-# changes, so that the ECO's synthesis reruns on a change of content alone
+# changes, so that the ECO's synthesis reruns on a change of content alone.
+# Each make builds its copy in a folder of its own: two makes started side by
+# side (make eco1-patch-asap7 and eco1-patch-ihp) once removed each other's
+# copy, and both stopped.
 .PHONY: $(ECO)-source
 $(ECO)-source:
 	@echo "== $(ECO): patched copy of the sources"
-	@rm -rf $(ECO_SOURCE).new
-	@mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
-	@cp -r rtl tb model tests $(ECO_SOURCE).new/
-	@for patch in $(ECO_PATCHES); do \
+	@set -e; new=$(ECO_SOURCE).new.$$$$; rm -rf $$new; mkdir -p $$new $(ECO_SOURCE); \
+	cp -r rtl tb model tests $$new/; \
+	for patch in $(ECO_PATCHES); do \
 	  echo "   applying $$patch"; \
-	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch || exit 1; \
-	done
-	@find $(ECO_SOURCE).new -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	@rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
-	@rm -rf $(ECO_SOURCE).new
+	  patch -s -p1 --no-backup-if-mismatch -d $$new < $$patch; \
+	done; \
+	if find $$new -name '*.orig' -o -name '*.rej' | grep .; then rm -rf $$new; exit 1; fi; \
+	rsync -rc --delete $$new/ $(ECO_SOURCE)/; \
+	rm -rf $$new
 
 # Patch gates of each kit, and on IHP the buffers that may become the patch's
-# gate in place (same or smaller width)
+# gate in place (same or smaller width) and the library's fanout limit
 ECO_PATCH_ARGS_asap7 := VTX_ECO_AND2=AND2x2_ASAP7_75t_R VTX_ECO_OR2=OR2x2_ASAP7_75t_R VTX_ECO_INV=INVx1_ASAP7_75t_R
 ECO_PATCH_ARGS_ihp   := VTX_ECO_AND2=sg13g2_and2_1 VTX_ECO_OR2=sg13g2_or2_1 VTX_ECO_INV=sg13g2_inv_1 \
-  VTX_ECO_ABSORB='sg13g2_buf_2:sg13g2_and2_1:sg13g2_or2_1 sg13g2_buf_4:sg13g2_and2_2:sg13g2_or2_2'
+  VTX_ECO_ABSORB='sg13g2_buf_2:sg13g2_and2_1:sg13g2_or2_1 sg13g2_buf_4:sg13g2_and2_2:sg13g2_or2_2' VTX_ECO_MAX_FANOUT=8
 # Settings of the patch's route. ASAP7 routes to iteration 20 as the released
 # flow does.
 ECO_ROUTE_GUIDES ?= all

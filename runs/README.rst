@@ -387,6 +387,28 @@ standard-cell area after detailed placement.
      - 
      - 
      - 63 cells added; 215 router markers; not signed off
+   * - K1-E6
+     - c197a04
+     - ASAP7
+     - release 1.1 ECO: cone copy from the registers' support, route with every guide kept, in a new session after DRT-1231; whole sign-off run
+     - +15.03 ps (sign-off)
+     - 0
+     - +6.69 ps
+     - 0
+     - 58.0%
+     - 7,599 um2
+     - 46 cells added, 113 nets rerouted; 0 router markers, 0 DRC; SIGNOFF PASS (29 checks)
+   * - K1-E10
+     - b23f258
+     - IHP
+     - release 1.1 ECO: E6's patch with 20 buffers turned into gates; timing ECO with the released margin and clock delays; whole sign-off run
+     - +0.0140 ns (ECO's extraction)
+     - 0
+     - +0.0501 ns
+     - 0
+     - 
+     - 
+     - 33 cells added, 31 resized, 221 nets rerouted; 0 router markers
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded

@@ -338,12 +338,91 @@ Bounds of the ECO
 -----------------
 
 The sign-off configurations of the ECO levels bound the frozen check's
-figures. Cells added: the cone copy's cells (57 on ASAP7, 63 on IHP) with up
-to 12 hold buffers, one a tag bit of a lane, for the hold repair of the timing
+figures. They were set before any final ECO database existed, from the first
+cone copy. Cells added: that copy's cells (57 on ASAP7, 63 on IHP) with up to
+12 hold buffers, one a tag bit of a lane, for the hold repair of the timing
 ECO, so 69 and 75. Cells removed: none, since every old data net still feeds
-its new gate. Nets rerouted: the touched nets (128 and 135) and at most as many
-neighbours again handed on by the route, so 256 and 270. None of these was
-measured yet, since no final ECO database exists.
+its new gate. Nets rerouted: the touched nets (128 and 135) and at most as
+many neighbours again moved by the route, so 256 and 270.
+
+Measured by sign-off's frozen check on the final ECO databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7 (K1-E6), bound
+     - IHP (K1-E10), bound
+   * - Cells added
+     - 46, at most 69
+     - 33 (31 patch cells and 2 clock delays), at most 75
+   * - Cells removed
+     - 0, at most 0
+     - 0, at most 0
+   * - Cells resized
+     - 0
+     - 31 (the 20 buffers turned into gates, and cells sized up by the timing ECO)
+   * - Cells moved
+     - 0
+     - 4, one site each, listed as exceptions
+   * - Nets rerouted
+     - 113, at most 256
+     - 221, at most 270
+
+The IHP exceptions of ``[frozen]`` are the two clock delays
+(``eco_skew_*``), the two registers behind them and the four cells that the
+timing ECO sized up and legalized one site over, each named, with the reason
+in the configuration.
+
+Sign-off of the ECO levels
+--------------------------
+
+``vtx_tagger_asap7_eco1``, whole run with ``--record`` on K1-E6's final
+database::
+
+   SIGNOFF PASS vtx_tagger_asap7_eco1: 29 passed; not applicable: macros, antenna, levels, faults, record
+
+with setup +15.03 ps at SS and hold +6.69 ps at FF, 0 router markers, 0
+violations of the deck (36 of 154 windows), IR drop 1.311%, 14.50 mW,
+equivalence of the final netlist with the synthesized patched RTL, the gate
+simulation (24 items), the 12 bench runs, 100% of lines and branches, and 28
+of 30 and 20 of 20 mutants. The 1.0 level at J1 had setup +14.92 ps, hold
++7.1 ps, IR 1.311% and 14.50 mW. The first whole run failed only on the
+pending rows written before the final database existed, which were then
+removed, and on the missing record row. The own checks of
+``scripts/signoff.sh`` on the same database: utilization 58.0%, SLVT 16.9%,
+skew 23.6 and 19.2 ps, insertion delay 263.8 and 177.1 ps at slow and fast,
+the view check at three corners, the backpressure run (10 of 10 seeds), scan
+shift (33 of 33) and the four-state reset simulation (16 of 16) all pass.
+
+After 162e9b9 changed ``eco_patch.tcl`` (the buffer step, which ASAP7 does
+not use), make rebuilt the ASAP7 ECO from its patch stage at NUM_CORES=4. The
+views written from the rebuilt database equal the committed ones byte for
+byte; the whole sign-off run was not repeated on it.
+
+``vtx_tagger_ihp_eco1``, whole run with ``--record`` on K1-E10's final
+database, with the pending list empty: every check that had ended when this
+record was written passed but one::
+
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 3 pins over; worst eco1_cell_12/X 12 (at most 8), eco1_cell_2/X 12 (at most 8)
+
+Each lane's gating term drove its 11 index and count gates and the
+no-vertex term, against the library's fanout limit of 8, and the IHP timing
+ECO repairs no fanout. Passed: lock, rebuilt, design, size, structure,
+crossings, placement, frozen (with its exceptions), routing, equiv, bench,
+lvs, parasitics, corners, slack, antenna, grid, rtl, clocks, exceptions,
+sdc, coverage, power, ir, gate simulation (24 items) and mutants. The own
+checks of ``scripts/signoff.sh --own ihp_eco1`` passed 7 of 7: utilization
+58.6%, skew 0.507 and 0.210 ns, insertion delay 2.379 and 1.000 ns at slow
+and fast, the view check, the backpressure run, scan shift (33 of 33) and the
+four-state reset simulation (16 of 16).
+
+From K1-E11 the patch splits a new net with more loads than
+``VTX_ECO_MAX_FANOUT`` (8 on IHP) among copies of its driver on the same
+inputs: 3 copies, 99 nets to route, no marker after iteration 3 and one
+antenna repair. Its timing ECO followed E10's course (a clock delay on
+``available[1]`` in round 1 and on ``value[19]`` in round 2).
 
 Not run or not checked
 ----------------------

@@ -7,6 +7,7 @@ load_design 6_final.odb 6_final.sdc
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # New cells of the patch (buffers that became gates keep their names and are
@@ -23,4 +24,4 @@ puts "Highlight 0: [llength $patch] cells of the patch; highlight 1: the S7 tag 
 
 set die [[ord::get_db_block] getDieArea]
 set area [lmap coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $coordinate}]
-save_image -area $area -width 360 $::env(LAYOUT_IMAGE)
+save_image -area $area -width 480 $::env(LAYOUT_IMAGE)

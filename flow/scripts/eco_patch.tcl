@@ -189,6 +189,60 @@ if {[env_var_exists_and_non_empty VTX_ECO_ABSORB]} {
 }
 utl::info FLW 829 "ECO: $absorbed buffers became the patch's gates."
 
+# Split a new net with more loads than VTX_ECO_MAX_FANOUT: copies of its
+# driver, on the same inputs, take the loads beyond each group of that many.
+# (IHP, run K1-E10: each lane's gating term drove 12 gates against the
+# library's fanout limit of 8, which sign-off's electrical check failed.)
+set clones 0
+if {[env_var_exists_and_non_empty VTX_ECO_MAX_FANOUT]} {
+  set limit $::env(VTX_ECO_MAX_FANOUT)
+  foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] <= $limit} {
+      continue
+    }
+    set source [$driver getInst]
+    set loads [lsort -index 0 -dictionary $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set clone_name "[$source getName]_copy$group"
+      set clone [odb::dbInst_create $block [$source getMaster] $clone_name]
+      set clone_net [odb::dbNet_create $block "${name}_copy$group"]
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+      [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+      foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        lassign $load inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      dict set touched "${name}_copy$group" 1
+      lappend eco_cells [list $clone_name [[$source getMaster] getName]]
+      incr clones
+      puts "eco: $clone_name drives [llength [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]] of the [llength $loads] loads of $name"
+    }
+  }
+}
+utl::info FLW 830 "ECO: $clones copies of drivers added for the fanout limit."
+
 # Remove the gates that drive nothing any more, back from the old data nets
 proc net_loads {net} {
   set loads 0
