@@ -47,3 +47,19 @@ vtx_tagger_ihp,setup_slack_ns,0.001893
 vtx_tagger_ihp,synth_cells,56606
 vtx_tagger_ihp,timed_endpoints,41152
 vtx_tagger_ihp,wire_length_um,3.42886e+06
+vtx_tagger_ihp_eco1,bench_latency_cycles,9
+vtx_tagger_ihp_eco1,bench_showers_per_cycle,3
+vtx_tagger_ihp_eco1,cell_area_um2,1.10025e+06
+vtx_tagger_ihp_eco1,core_area_um2,1.87643e+06
+vtx_tagger_ihp_eco1,die_area_um2,1.89746e+06
+vtx_tagger_ihp_eco1,die_aspect,1.19883
+vtx_tagger_ihp_eco1,excepted_endpoints,3284
+vtx_tagger_ihp_eco1,exceptions,18
+vtx_tagger_ihp_eco1,hold_slack_ns,0.050051
+vtx_tagger_ihp_eco1,max_delays_ns,155.228
+vtx_tagger_ihp_eco1,period_ns,5.0761
+vtx_tagger_ihp_eco1,power_mw,79.6461
+vtx_tagger_ihp_eco1,setup_slack_ns,0.013956
+vtx_tagger_ihp_eco1,synth_cells,56494
+vtx_tagger_ihp_eco1,timed_endpoints,41152
+vtx_tagger_ihp_eco1,wire_length_um,3.43505e+06
