@@ -408,7 +408,18 @@ standard-cell area after detailed placement.
      - 0
      - 
      - 
-     - 33 cells added, 31 resized, 221 nets rerouted; 0 router markers
+     - 33 cells added, 31 resized, 221 nets rerouted; 0 router markers, 0 DRC; whole run: 29 checks pass, electrical fails (fanout 12 of 8 on 3 pins)
+   * - K1-E11
+     - 60c6cb2
+     - IHP
+     - E10 with copies of drivers over the fanout limit; partial sign-off run
+     - +0.0167 ns (sign-off)
+     - 0
+     - +0.0501 ns
+     - 0
+     - 
+     - 
+     - 36 cells added, 235 nets rerouted; electrical, slack, equiv, frozen, routing, LVS pass
 
 Empty cells were not measured in that run. DRC counts come only after
 routing. The routing column of sign-off stands in the Stage column until the DRC deck has run on a whole layout. The synthesis counts are recorded

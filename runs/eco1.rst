@@ -401,8 +401,14 @@ views written from the rebuilt database equal the committed ones byte for
 byte; the whole sign-off run was not repeated on it.
 
 ``vtx_tagger_ihp_eco1``, whole run with ``--record`` on K1-E10's final
-database, with the pending list empty: every check that had ended when this
-record was written passed but one::
+database, with the pending list empty, ended::
+
+   SIGNOFF FAIL vtx_tagger_ihp_eco1 (not signed off): 29 passed; failed: electrical; not applicable: macros, levels, faults, record
+
+with setup +0.0140 ns at the slow corner and hold +0.0501 ns at the fast one
+(1.0 at J1: +0.0089 and +0.050 ns), IR drop 0.067%, 79.65 mW (1.0: 79.62 mW),
+0 router markers, 0 deck violations, 59,580 cells placed and 58.6% of the
+core. The one failure::
 
    FAIL  electrical   13 of 19 items passed
            fail fanout/func/slow_1p08V_125C: 3 pins over; worst eco1_cell_12/X 12 (at most 8), eco1_cell_2/X 12 (at most 8)
@@ -412,7 +418,8 @@ no-vertex term, against the library's fanout limit of 8, and the IHP timing
 ECO repairs no fanout. Passed: lock, rebuilt, design, size, structure,
 crossings, placement, frozen (with its exceptions), routing, equiv, bench,
 lvs, parasitics, corners, slack, antenna, grid, rtl, clocks, exceptions,
-sdc, coverage, power, ir, gate simulation (24 items) and mutants. The own
+sdc, coverage, power, ir, drc, gate simulation (24 items), mutants and
+goals. The record row of this level comes from this run. The own
 checks of ``scripts/signoff.sh --own ihp_eco1`` passed 7 of 7: utilization
 58.6%, skew 0.507 and 0.210 ns, insertion delay 2.379 and 1.000 ns at slow
 and fast, the view check, the backpressure run, scan shift (33 of 33) and the
@@ -422,7 +429,28 @@ From K1-E11 the patch splits a new net with more loads than
 ``VTX_ECO_MAX_FANOUT`` (8 on IHP) among copies of its driver on the same
 inputs: 3 copies, 99 nets to route, no marker after iteration 3 and one
 antenna repair. Its timing ECO followed E10's course (a clock delay on
-``available[1]`` in round 1 and on ``value[19]`` in round 2).
+``available[1]`` in round 1 and on ``value[19]`` in round 2) to setup
++0.0167 ns and hold +0.0501 ns at the ECO's extraction. A partial sign-off
+run on its final database (``--only electrical,slack,frozen,goals,routing,equiv,lvs``,
+with the electrical row still pending) gave::
+
+   PASS  equiv        5 of 5 items passed
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row vtx_tagger_ihp_eco1:electrical: remove the row
+   PASS  slack        30 of 30 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          8 of 8 items passed
+
+so the fanout now passes, with setup +0.0167 ns and hold +0.0501 ns at
+sign-off, 36 cells added, none removed, 32 resized, the same 4 moved, and
+235 nets rerouted (goals' cell and net bounds met; the goals on bench and
+die figures measured nothing in a partial run). The pending row was then
+removed.
+
+Its views were written by ``make views`` and replace K1-E10's under
+``views/eco1``. The whole run on K1-E11, and the own checks on it, did not run
+before this record was written.
 
 Not run or not checked
 ----------------------
