@@ -449,8 +449,11 @@ die figures measured nothing in a partial run). The pending row was then
 removed.
 
 Its views were written by ``make views`` and replace K1-E10's under
-``views/eco1``. The whole run on K1-E11, and the own checks on it, did not run
-before this record was written.
+``views/eco1``. ``scripts/signoff.sh --own ihp_eco1`` on K1-E11 passed 7 of 7
+(utilization 58.6%, the clock tree at slow and fast, the view check at three
+corners, the backpressure run with 10 of 10 seeds, scan shift 33 of 33 and
+the four-state reset simulation 16 of 16). The whole sign-off run on K1-E11
+did not run before this record was written.
 
 Not run or not checked
 ----------------------
