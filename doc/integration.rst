@@ -36,8 +36,9 @@ specification (Vertex tagger interface).
      - M8, M9
      - TopMetal2
 
-Neither macro is signed off yet. The open items are listed under Sign-off
-status at the end of these notes.
+Both macros are signed off at release 1.0, run J1: SIGNOFF PASS with the
+release bars, and the project's own checks pass. Sign-off status at the end of
+these notes gives the results, what they do not cover and the open items.
 
 Hand-off views
 --------------
@@ -229,7 +230,7 @@ of ``pclk``. Balance your clock to each instance with them. The insertion
 delay target counts from the corner pin, with the port driver and the 5% late
 derate, and is met when the latest arrival at a ``clk`` register is within it.
 Skew is the spread of the late arrivals at the ``clk`` registers, from the
-clock check of the final layout.
+clock check of the final layout of run J1.
 
 .. list-table::
    :header-rows: 1
@@ -240,20 +241,20 @@ clock check of the final layout.
      - IHP ``clk`` tree path, min to max
      - IHP skew
    * - slow
-     - 205.4 to 239.8 ps
-     - 22.7 ps
-     - 1.733 to 2.218 ns
-     - 0.509 ns
+     - 205.3 to 239.8 ps
+     - 22.8 ps
+     - 1.727 to 2.214 ns
+     - 0.511 ns
    * - typical
-     - 161.6 to 190.1 ps
+     - 161.5 to 190.0 ps
      - not measured
-     - 1.095 to 1.392 ns
+     - 1.090 to 1.392 ns
      - not measured
    * - fast
-     - 138.1 to 163.2 ps
-     - 18.5 ps
-     - 0.737 to 0.931 ns
-     - 0.203 ns
+     - 138.0 to 163.2 ps
+     - 18.6 ps
+     - 0.733 to 0.933 ns
+     - 0.210 ns
    * - Target
      - insertion at most 350 ps
      - at most 80 ps

@@ -32,6 +32,8 @@ Clocks and resets
 Every input and output other than the APB signals is timed to ``clk``. The APB
 signals are timed to ``pclk``.
 
+``pclk`` may stop between transfers, but not while a reset is held.
+
 Ports
 -----
 
@@ -158,6 +160,9 @@ waveform, at 100 MHz on ASAP7 or 25 MHz on IHP. Chain i runs from
 starts and ends on ``clk`` registers. Where it changes clock it passes a
 lockup latch, which adds no shift cycle, so a bit reaches ``scan_out`` after
 as many cycles as the chain has flops.
+
+Shift overwrites every register, so apply both resets before functional
+operation.
 
 Records
 -------
@@ -331,7 +336,8 @@ n-1, so:
 - Both ``tready`` outputs are low in any cycle in which advance is low.
 
 ``m_tag_data`` and ``m_tag_untagged`` are undefined while ``m_tag_valid`` is
-low. ``m_tag_keep`` and ``m_tag_last`` are zero after reset.
+low. ``m_tag_keep`` and ``m_tag_last`` are zero whenever ``m_tag_valid`` is
+low.
 
 Every accepted shower beat gives exactly one output beat, in order, including
 beats with no present record. ``m_tag_last`` copies ``s_shower_tlast``.
@@ -440,9 +446,9 @@ APB3 slave
 The slave has 32-bit registers at word addresses. ``paddr[1:0]`` is ignored.
 Each transfer completes with ``pready`` high for one cycle in the access phase.
 The bridge crosses each access into the core clock by a four-phase request and
-acknowledge handshake, so a transfer to a core register takes about five
-``pclk`` cycles. Address, write data and read data are held stable while they
-cross.
+acknowledge handshake, so a transfer to a core register takes 5 to 7 ``pclk``
+cycles, the setup phase included. Address, write data and read data are held
+stable while they cross.
 
 A transfer ends without wait states with ``pslverr`` high, and has no effect,
 when:
@@ -451,14 +457,18 @@ when:
 - it is a write to a read-only register, or
 - the core is in reset, as the bridge sees it through its synchronizer.
 
+The bridge can still see a core reset for up to 2 ``pclk`` cycles after it
+ends, so a transfer that starts then may end with ``pslverr``.
+
 A core reset that starts while a transfer waits for the core ends it with
 ``pslverr`` high, or with ``pslverr`` low when the core's acknowledge was
 already on its way. Such a read returns the right data, because the core's
 read-data register holds through a core reset. Such a write took effect before
 the reset, which then clears the register again. A write that ends with
 ``pslverr`` may also have taken effect before the reset cleared it. For 4
-``clk`` cycles after a core reset ends the core ignores requests, so a transfer
-that the reset aborted is never carried out afterwards.
+``clk`` cycles after a core reset of at least its minimum length ends, the core
+ignores requests, so a transfer that the reset aborted is never carried out
+afterwards.
 
 ``prdata`` changes only when a read ends without ``pslverr``. After a write, an
 error or an APB reset (which clears it to 0) it keeps its value.
@@ -624,8 +634,8 @@ The APB reset behaves alike in ``pclk`` cycles.
 
 The core reset's minimum length lets the bridge see the reset and abort a
 transfer that waits for the core. A shorter core reset still clears the core,
-but a transfer in flight may then be carried out again after the reset and end
-without ``pslverr``.
+but a transfer in flight may then be carried out after the reset, whether it
+ends with ``pslverr`` or not.
 
 A write, or an EVENTS read with its snapshot, in flight when ``presetn`` falls
 may or may not take effect in the core. After an APB reset, read EVENTS again
